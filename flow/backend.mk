@@ -7,10 +7,11 @@ export ROUTE_SETUP_FLOOR
 STAGE = $(call TIME,$(1)) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2) > $(BUILD)/logs/$(1).out 2>&1 \
   || (grep -E '^Error|ERROR' $(BUILD)/logs/$(1).out; exit 1)
 
-.PHONY: stitch cts groute route finish gds views
+.PHONY: stitch cts cts-repair groute route finish gds views
 
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
+cts-repair: $(BUILD)/cts_repaired.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/routed.odb
 finish: $(BUILD)/final.odb
@@ -23,7 +24,10 @@ $(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/stitch.tcl flow/constraints.tcl 
 $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(CORNER_KIT)
 	$(call STAGE,cts,flow/cts.tcl)
 
-$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/route.tcl $(CORNER_KIT)
+$(BUILD)/cts_repaired.odb: $(BUILD)/cts.odb flow/cts_repair.tcl $(CORNER_KIT)
+	$(call STAGE,cts_repair,flow/cts_repair.tcl)
+
+$(BUILD)/groute.odb: $(BUILD)/cts_repaired.odb flow/route.tcl $(CORNER_KIT)
 	env ROUTE_STEP=global $(call STAGE,groute,flow/route.tcl)
 
 $(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl $(CORNER_KIT)

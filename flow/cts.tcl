@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
+write_db $out/tree.odb
 
 # each macro takes the clock from the nearest leaf of the register tree below its old net
 proc leaf_nets {net} {
@@ -55,23 +56,144 @@ proc driver_location {net} {
   error "cts: [$net getName] has no driver"
 }
 
+# the slow-corner arrival at a register's clock pin, with the tree's estimated wires
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc leaf_latency {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend arrivals [clock_arrival [$iterm getInst]]
+    }
+  }
+  return [mean $arrivals]
+}
+
+# every net of the register tree below a clock net, clock gates excluded
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets {*}[tree_nets $output]
+      }
+    }
+  }
+  return $nets
+}
+
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+}
+
+proc distance_to {net x y} {
+  lassign [driver_location $net] net_x net_y
+  return [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $::dbu}]
+}
+
+# a macro is clocked with the registers that launch into it. Its clock pin loads a wire of 25 fF, so it gets
+# a buffer of its own beside the pin, fed from the tree net whose arrival plus that buffer's delay comes
+# nearest to the launching registers' latency, among the nets within reach
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reach 60.0
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_buffers {}
+set index 0
 foreach {pin name} $macro_clocks {
+  set inst [$pin getInst]
   set leaves [leaf_nets [$block findNet $name]]
   if {![llength $leaves]} {
     error "cts: no leaf of the register tree below $name"
   }
-  lassign [$pin getAvgXY] found x y
-  set best {}
-  foreach leaf $leaves {
-    lassign [driver_location $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $leaf]
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set launch {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set cell [sta::sta_to_db_inst $start]
+    if {[string match SDF* [[$cell getMaster] getName]]} {
+      lappend launch [clock_arrival $cell]
     }
   }
-  $pin connect [lindex $best 1]
-  puts [format "cts: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [[lindex $best 1] getName] \
-    [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}]]
+  if {![llength $launch]} {
+    error "cts: no register launches into [$inst getName]"
+  }
+  lassign [$pin getAvgXY] found x y
+  set nearest {}
+  foreach leaf $leaves {
+    set distance [distance_to $leaf $x $y]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $leaf]
+    }
+  }
+
+  # the buffer stands in the channel that the pins face
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  $buffer setLocation [expr {round($x + $side * 2.0 * $dbu)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  [$buffer findITerm A] connect [lindex $nearest 1]
+  lappend macro_buffers $pin $buffer [$block findNet $name] [mean $launch] [llength $launch]
+  incr index
+}
+
+# the buffer's delay depends on the wire to the net chosen, so the choice is refined three times,
+# and each macro keeps the net that came nearest
+set chosen {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  foreach {pin buffer root target count} $macro_buffers {
+    set inst [$pin getInst]
+    set input [[$buffer findITerm A] getNet]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set error [expr {abs($arrival - $target)}]
+    if {![dict exists $chosen $buffer] || $error < [lindex [dict get $chosen $buffer] 0]} {
+      dict set chosen $buffer [list $error $input]
+    }
+    if {$pass == 3} continue
+    set delay [expr {$arrival - [driver_arrival $input]}]
+    lassign [$pin getAvgXY] found x y
+    set best {}
+    foreach net [lrange [tree_nets $root] 1 end] {
+      set cost [expr {abs([driver_arrival $net] + $delay - $target) + max(0.0, [distance_to $net $x $y] - $reach)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $net]
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $best 1]
+  }
+}
+dict for {buffer choice} $chosen {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $choice 1]
+}
+
+estimate_parasitics -placement
+foreach {pin buffer root target count} $macro_buffers {
+  set inst [$pin getInst]
+  set input [[$buffer findITerm A] getNet]
+  lassign [$pin getAvgXY] found x y
+  puts [format "cts: %s from %s, %.1f um away; clock pin %.1f ps, launching registers %.1f ps (%d)" \
+    [$inst getName] [$input getName] [distance_to $input $x $y] \
+    [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target $count]
 }
 
 detailed_placement
@@ -86,24 +208,5 @@ estimate_parasitics -placement
 report_stage "cts before repair"
 report_clock_skew -setup
 report_clock_skew -hold
-
-repair_design -max_utilization 70
-estimate_parasitics -placement
-repair_timing -setup -max_utilization 70 -repair_tns 0
-repair_timing -hold -hold_margin 10 -max_utilization 70
-
-# hold cells pile up in front of the macro pins, so they may move further than the default 27 um
-if {[catch {detailed_placement -max_displacement {1000 200}} message]} {
-  write_db $out/cts_failed.odb
-  error $message
-}
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage "cts after repair"
-report_clock_skew -setup
-report_clock_skew -hold
-report_check_types -max_slew -max_capacitance -max_fanout
 
 write_db $out/cts.odb

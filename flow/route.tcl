@@ -12,7 +12,7 @@ proc report_routing {stage} {
 }
 
 if {$step eq "global"} {
-  read_db $out/cts.odb
+  read_db $out/cts_repaired.odb
 } else {
   read_db $out/groute.odb
 }

@@ -106,6 +106,8 @@ proc port_buffer {name} {
   error "stitch: $name has no driver"
 }
 
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set ties {}
 set report [open $out/reports/scan_chains.tsv w]
 puts $report "chain\tclock\tposition\tinstance"
@@ -119,10 +121,19 @@ foreach chain $chains {
     set previous [output_net $inst]
   }
 
-  set input [[port_buffer "scan_out\[$index\]"] findITerm A]
+  # the port's buffer becomes an AND with the scan enable: a chain may end on a datapath flop that no
+  # reset reaches, and scan_out must still be known once the reset has ended
+  set buffer [port_buffer "scan_out\[$index\]"]
+  set input [$buffer findITerm A]
   lappend ties [$input getNet]
-  $input disconnect
-  $input connect $previous
+  set output [[$buffer findITerm Y] getNet]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  odb::dbInst_destroy $buffer
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $output
 
   set clock [expr {$index < 16 ? "clk" : "pclk"}]
   set position 0
@@ -184,9 +195,11 @@ proc trace_chains {file} {
       lappend faults "chain $chain: traced [llength $found] flops, listed [llength $names]"
       continue
     }
-    set buffer [port_buffer "scan_out\[$chain\]"]
-    if {[[$buffer findITerm A] getNet] ne $net} {
-      lappend faults "chain $chain: scan_out\[$chain\] is not driven by [lindex $names end]"
+    set gate [$::block findInst "scan_out_gate_$chain"]
+    if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne $net
+        || [[$gate findITerm B] getNet] ne [[$::block findBTerm scan_en] getNet]
+        || [lsearch -exact [lmap b [[[$gate findITerm Y] getNet] getBTerms] {$b getName}] "scan_out\[$chain\]"] < 0} {
+      lappend faults "chain $chain: scan_out\[$chain\] is not [lindex $names end] gated by scan_en"
     }
     if {[string match *stage1* [lindex $names end]]} {
       lappend faults "chain $chain: ends on the synchronizer stage [lindex $names end]"
