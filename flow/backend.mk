@@ -24,7 +24,7 @@ $(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/stitch.tcl flow/constraints.tcl 
 $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(CORNER_KIT)
 	$(call STAGE,cts,flow/cts.tcl)
 
-$(BUILD)/cts_repaired.odb: $(BUILD)/cts.odb flow/cts_repair.tcl $(CORNER_KIT)
+$(BUILD)/cts_repaired.odb: $(BUILD)/cts.odb flow/cts_repair.tcl flow/mend_hold.tcl $(CORNER_KIT)
 	$(call STAGE,cts_repair,flow/cts_repair.tcl)
 
 $(BUILD)/groute.odb: $(BUILD)/cts_repaired.odb flow/route.tcl $(CORNER_KIT)

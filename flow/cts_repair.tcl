@@ -1,5 +1,6 @@
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/mend_hold.tcl
 
 set out $::env(OUT)
 read_db $out/cts.odb
@@ -14,6 +15,10 @@ repair_design -max_utilization 70
 estimate_parasitics -placement
 repair_timing -setup -max_utilization 70 -repair_tns 0
 repair_timing -hold -hold_margin 10 -max_utilization 70
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  if {![mend_hold 5]} break
+}
 
 # hold cells pile up in front of the macro pins, so they may move further than the default 27 um
 if {[catch {detailed_placement -max_displacement {1000 200}} message]} {

@@ -107,13 +107,40 @@ proc port_buffer {name} {
 }
 
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# the gates take scan_en behind its port buffer
+set scan_enable {}
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$scan_enable eq {}} {
+  error "stitch: scan_en has no port buffer"
+}
+
+# each scan_in gets a port buffer beside its pin, as every other input has
+proc input_buffer {index} {
+  set bterm [$::block findBTerm "scan_in\[$index\]"]
+  set port_net [$bterm getNet]
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $::block $::buffer_master "scan_in_buffer_$index"]
+  set core [$::block getCoreArea]
+  $buffer setLocation [$box xMin] [expr {[$core yMax] - [$::buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block "scan_in_buffered_$index"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 set ties {}
 set report [open $out/reports/scan_chains.tsv w]
 puts $report "chain\tclock\tposition\tinstance"
 set index 0
 foreach chain $chains {
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous [input_buffer $index]
   foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
@@ -121,19 +148,20 @@ foreach chain $chains {
     set previous [output_net $inst]
   }
 
-  # the port's buffer becomes an AND with the scan enable: a chain may end on a datapath flop that no
+  # an AND with the scan enable drives the port's buffer: a chain may end on a datapath flop that no
   # reset reaches, and scan_out must still be known once the reset has ended
   set buffer [port_buffer "scan_out\[$index\]"]
   set input [$buffer findITerm A]
   lappend ties [$input getNet]
-  set output [[$buffer findITerm Y] getNet]
+  $input disconnect
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
   $gate setLocation {*}[$buffer getLocation]
   $gate setPlacementStatus PLACED
-  odb::dbInst_destroy $buffer
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $output
+  [$gate findITerm Y] connect $gated
+  $input connect $gated
 
   set clock [expr {$index < 16 ? "clk" : "pclk"}]
   set position 0
@@ -176,7 +204,7 @@ proc trace_chains {file} {
   close $handle
   set faults {}
   dict for {chain names} $expected {
-    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [[[$::block findInst "scan_in_buffer_$chain"] findITerm Y] getNet]
     set found {}
     while {1} {
       set next {}
@@ -196,9 +224,8 @@ proc trace_chains {file} {
       continue
     }
     set gate [$::block findInst "scan_out_gate_$chain"]
-    if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne $net
-        || [[$gate findITerm B] getNet] ne [[$::block findBTerm scan_en] getNet]
-        || [lsearch -exact [lmap b [[[$gate findITerm Y] getNet] getBTerms] {$b getName}] "scan_out\[$chain\]"] < 0} {
+    if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne $net || [[$gate findITerm B] getNet] ne $::scan_enable
+        || [[[port_buffer "scan_out\[$chain\]"] findITerm A] getNet] ne [[$gate findITerm Y] getNet]} {
       lappend faults "chain $chain: scan_out\[$chain\] is not [lindex $names end] gated by scan_en"
     }
     if {[string match *stage1* [lindex $names end]]} {

@@ -1,0 +1,30 @@
+# repair_timing -hold gives up on some endpoints (RSZ-0064), mostly scan inputs whose chain steps
+# between a gated and a free branch of the tree; each gets a string of small buffers in front of its
+# pin, as many as its miss needs, where setup leaves room for them
+proc mend_hold {margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master BUFx2_ASAP7_75t_R
+  set step 10.0
+  set added 0
+  # the paths are read out before any edit, which frees them
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  foreach {name slack} $misses {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} continue
+    set stages [expr {int(ceil(($margin - $slack) / $step))}]
+    if {[get_property $pin slack_max] < 4 * $stages * $step} continue
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      insert_buffer -buffer_cell $master -net [$net getName] -load_pins [list $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name "hold_mend_$added" -net_name "hold_mend_net_$added"
+      incr added
+    }
+  }
+  puts "mend_hold: [expr {[llength $misses] / 2}] endpoints within $margin ps, $added buffers"
+  return $added
+}
