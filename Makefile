@@ -105,5 +105,21 @@ ci-flow: ci-place early
 # the flow runs beside the function checks, since global placement uses few cores
 ci: model-test unit-test
 	$(MAKE) -j 2 function ci-flow
+
+# sign-off
+.PHONY: signoff signoff-run
+
+# the own checks run after signoff, and even when it fails, since two of them read its ir results
+signoff: gds views $(BUILD)/bumps.toml
+	$(MAKE) -j1 -k signoff-run own-checks own-check-faults SIGNOFF_OUT=build/signoff/$(DESIGN)
+
+# signoff's rebuilt check holds the committed signoff/bumps.toml to this one
+$(BUILD)/bumps.toml: $(BUILD)/final.odb scripts/bump_sources.py
+	openroad -python -exit -threads 1 scripts/bump_sources.py --odb $< --out $@ > $(BUILD)/logs/bumps.log 2>&1 \
+	  || (tail -3 $(BUILD)/logs/bumps.log; exit 1)
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record)
+
 include flow/checks.mk
 include flow/backend.mk

@@ -221,6 +221,9 @@ With the die above the first bump sits at x 4.548 and y 0.440 um from the south-
 The landing pad of a bump is assumed to be 16 um square, and each rail is fed at its M9 straps under the pads of its own bumps.
 The SoC's bump map must match this origin, pitch and pad size.
 
+``scripts/bump_sources.py`` places a feed point every 4 um along the middle of each strap under a pad, 148 for each rail, and writes them to ``signoff/bumps.toml`` as the sources of the sign-off IR check.
+``make signoff`` writes them again from ``final.odb``, and sign-off fails if they differ from the committed file.
+
 Port budgets
 ------------
 
@@ -376,40 +379,46 @@ Scan chains
 Every ``SDFH`` flop is in a chain, and the TAP's asynchronous-reset flops are the only flops left out.
 The chain of a flop follows the clock that reaches it in ``func``, so the gated branches of ``clk`` join the ``clk`` chains.
 
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops a chain, current netlist
-     - Ports
-   * - 0 to 14
+   * - 0, 2, 4, 6, 9, 11, 13
      - ``clk``
-     - 1,047
-     - ``scan_in[n]``, ``scan_out[n]``
-   * - 15
+     - 1,085
+   * - 1, 3, 5, 7, 8, 10, 12, 14, 15
      - ``clk``
-     - 1,048
-     - ``scan_in[15]``, ``scan_out[15]``
+     - 1,086
    * - 16
      - ``pclk``
      - 268
-     - ``scan_in[16]``, ``scan_out[16]``
 
-The ``clk`` flops are sorted from west to east and cut into sixteen strips of equal count, chain 0 in the west.
+The 17,369 ``clk`` flops are sorted from west to east and cut into sixteen strips of equal count, chain 0 in the west, and the rounding gives some strips one flop more.
 A chain runs south through the west half of its strip and back north through the east half, so both of its ends lie near the north edge, where the scan ports are.
 Each half is walked in bands of 2.16 um (eight rows), and the direction along a band alternates.
 The ``pclk`` chain is ordered the same way over all of its flops.
-At the current netlist the chains take 29.8 mm of wire by Manhattan distance, under 4% of the placed design's 788 mm.
+At the current netlist the chains take 30.8 mm of wire by Manhattan distance, under 4% of the placed design's 788 mm.
 
 A flop passes the complement of its scan input to the next, because ``SDFH`` has only ``QN``.
-A chain of odd length (chains 0 to 14) therefore returns the complement of the pattern shifted in, and chains 15 and 16 return it unchanged.
+A chain of odd length (the chains of 1,085 flops) therefore returns the complement of the pattern shifted in, and the others return it unchanged.
 A synchronizer's first stage (an instance named ``*stage1*``) never ends a chain, because in operation it must feed its second stage alone.
 Where the order would end on one, it is swapped with the flop before it.
 
-``scan_out`` is tied low in the RTL through one buffer a port.
-The stitch moves the buffer's input from the tie net to the ``QN`` of the chain's last flop and removes a tie cell that is left without a load.
-It then traces every chain from its ``scan_in`` port through ``SI`` and ``QN`` and stops on any difference from the order that it wrote.
+The scan inputs have no load before the stitch, so placement gives them no port buffer.
+The stitch adds one for each chain (``scan_in_buffer_n``, ``BUFx2``), placed in the top row of the core under the pin, and it drives the chain's first ``SI``.
+In the RTL ``scan_out`` is tied low, and placement gives each bit a port buffer, which the stitch keeps.
+The buffer's input is moved from the tie net to ``scan_out_gate_n``, an ``AND2x2`` of the last flop's ``QN`` and ``scan_en`` behind the port buffer of ``scan_en``.
+A tie cell that is left without a load is removed.
+
+The gate holds ``scan_out`` at 0 in operation, as in the RTL.
+Without it, a chain that ends on a datapath flop that no reset reaches would leave ``scan_out`` unknown after reset.
+Taking ``scan_en`` behind its port buffer leaves the port with one load, as every other input has.
+
+The stitch then traces every chain from its ``scan_in`` buffer through ``SI`` and ``QN`` to its gate and port buffer, and stops on any difference from the order that it wrote.
 
 The order is written to ``reports/scan_chains.tsv`` in the build folder, one flop a line, for the scan shift simulation.
 
@@ -525,6 +534,9 @@ The kit has no layout of the fakeram macros, so their cells stay empty in the GD
    * - ``views``
      - ``flow/views.tcl``
      - ``views/``: abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC
+   * - ``signoff``
+     - ``signoff run``, then ``own-checks`` and ``own-check-faults``
+     - ``build/signoff/itzehoe_mmse/``, ``bumps.toml``
 
 Every stage reads its database from the build folder and writes its own, so ``make`` restarts from the last one that is still up to date.
 ``THREADS`` and ``BUILD`` work as for the earlier stages.

@@ -1,6 +1,7 @@
 import argparse
 import csv
-import re
+import hashlib
+import json
 import sys
 from pathlib import Path
 
@@ -8,6 +9,7 @@ LOAD_FACTOR = 1.25
 LIMIT_PCT = 2.0
 SUPPLY_V = 0.63
 PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
+RAILS = {"VDD": SUPPLY_V, "VSS": 0.0}
 
 
 def fail(message):
@@ -62,19 +64,60 @@ def read_cells(path):
     return cells
 
 
+# the voltage files must come from an ir check that ran on this database
+def check_report(path, odb):
+    if not path.is_file():
+        fail(f"{path} not found, so the voltage files are of no known run")
+    report = json.loads(path.read_text())
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        fail(f"{path} has no ir check")
+    if check.get("status") not in ("pass", "fail", "open"):
+        fail(f"the ir check in {path} did not run ({check.get('status')})")
+    digest = hashlib.sha256(Path(odb).read_bytes()).hexdigest()
+    if report.get("inputs", {}).get(odb) != digest:
+        fail(f"the run in {path} did not judge this {odb}")
+
+
+# the worst shift of one rail at each cell, from the voltage at each of its pins
+def rail_shifts(folder, net, cells):
+    voltage_file = Path(folder) / f"{net}.voltage.csv"
+    if not voltage_file.is_file():
+        fail(f"{voltage_file} not found, so the drop of {net} is not known")
+    with open(voltage_file) as stream:
+        rows = list(csv.DictReader(stream))
+    if not rows or not {"Instance", "Voltage"} <= rows[0].keys():
+        fail(f"{voltage_file} has no Instance and Voltage columns")
+    shifts = {}
+    for row in rows:
+        name = row["Instance"].replace("\\", "")
+        if name in cells:
+            shift = abs(float(row["Voltage"]) - RAILS[net])
+            if name not in shifts or shift > shifts[name][0]:
+                shifts[name] = (shift, row)
+    absent = sorted(set(cells) - set(shifts))
+    if absent:
+        fail(f"{len(absent)} clock-tree cells have no {net} pin in {voltage_file}, for example {absent[0]}")
+    return shifts
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb")
     source.add_argument("--cells", help="instance names, one a line, with their masters")
-    parser.add_argument("--ir", required=True, help="folder with NET.voltage.csv for each supply net")
-    parser.add_argument("--nets", default="VDD,VSS")
+    parser.add_argument("--ir", required=True, help="folder with VDD.voltage.csv and VSS.voltage.csv")
+    parser.add_argument("--report", help="report.json of the signoff run that wrote the folder")
     parser.add_argument("--clocks", default="clk,pclk,tck")
     arguments = parser.parse_args()
 
     path = Path(arguments.odb or arguments.cells)
     if not path.is_file():
         fail(f"{path} not found")
+    if arguments.report:
+        if not arguments.odb:
+            fail("--report needs --odb")
+        check_report(Path(arguments.report), arguments.odb)
     if arguments.odb:
         cells = clock_tree_cells(path, arguments.clocks.split(","))
     else:
@@ -87,40 +130,21 @@ def main():
         kinds[kind] = kinds.get(kind, 0) + 1
     print(f"clock drop: {len(cells)} clock-tree cells ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
 
+    shifts = {net: rail_shifts(arguments.ir, net, cells) for net in RAILS}
+    for net, word in (("VDD", "drop"), ("VSS", "rise")):
+        name, (shift, row) = max(shifts[net].items(), key=lambda entry: entry[1][0])
+        print(f"clock drop: worst {net} {word} {1e3 * shift:.2f} mV at {name} ({cells[name]}, "
+              f"{row.get('X location', '?')}, {row.get('Y location', '?')}), {1e3 * LOAD_FACTOR * shift:.2f} mV at {LOAD_FACTOR} times")
+
+    # a cell sees its own VDD drop and VSS rise together, so the two add up at each cell
+    name = max(cells, key=lambda cell: shifts["VDD"][cell][0] + shifts["VSS"][cell][0])
+    drop_mv = 1e3 * LOAD_FACTOR * shifts["VDD"][name][0]
+    rise_mv = 1e3 * LOAD_FACTOR * shifts["VSS"][name][0]
+    share = 100 * (drop_mv + rise_mv) / 1e3 / SUPPLY_V
     limit_mv = 1e3 * LIMIT_PCT / 100 * SUPPLY_V
-    worst = None
-    for net in arguments.nets.split(","):
-        stem = re.sub(r"[^\w.!-]", "_", net)
-        voltage_file = Path(arguments.ir) / f"{stem}.voltage.csv"
-        if not voltage_file.is_file():
-            fail(f"{voltage_file} not found, so the drop of {net} is not known")
-        with open(voltage_file) as stream:
-            rows = list(csv.DictReader(stream))
-        if not rows or not {"Instance", "Voltage"} <= rows[0].keys():
-            fail(f"{voltage_file} has no Instance and Voltage columns")
-        volts = [float(row["Voltage"]) for row in rows]
-        nominal = SUPPLY_V if sorted(volts)[len(volts) // 2] > SUPPLY_V / 2 else 0.0
-
-        pins = {}
-        for row in rows:
-            name = row["Instance"].replace("\\", "")
-            if name in cells:
-                drop = abs(float(row["Voltage"]) - nominal)
-                if name not in pins or drop > pins[name][0]:
-                    pins[name] = (drop, row)
-        absent = sorted(set(cells) - set(pins))
-        if absent:
-            fail(f"{len(absent)} clock-tree cells have no {net} pin in {voltage_file}, for example {absent[0]}")
-        name, (drop, row) = max(pins.items(), key=lambda entry: entry[1][0])
-        scaled_mv = 1e3 * LOAD_FACTOR * drop
-        print(f"clock drop: {net} worst {1e3 * drop:.2f} mV at {name} ({cells[name]}, "
-              f"{row.get('X location', '?')}, {row.get('Y location', '?')}), {scaled_mv:.2f} mV at {LOAD_FACTOR} times")
-        if worst is None or scaled_mv > worst[0]:
-            worst = (scaled_mv, net)
-
-    share = 100 * worst[0] / 1e3 / SUPPLY_V
-    figure = (f"worst clock-tree cell {worst[0]:.2f} mV on {worst[1]} at {LOAD_FACTOR} times the power, "
-              f"{share:.2f}% of {SUPPLY_V} V (limit {LIMIT_PCT:.0f}%, {limit_mv:.1f} mV)")
+    figure = (f"worst clock-tree cell {name} ({cells[name]}) {drop_mv + rise_mv:.2f} mV at {LOAD_FACTOR} times the power "
+              f"(VDD drop {drop_mv:.2f} mV, VSS rise {rise_mv:.2f} mV), {share:.2f}% of {SUPPLY_V} V "
+              f"(limit {LIMIT_PCT:.0f}%, {limit_mv:.1f} mV)")
     if share > LIMIT_PCT:
         fail(figure)
     print(f"CLOCK DROP PASS: {figure}")

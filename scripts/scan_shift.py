@@ -121,6 +121,73 @@ def passes(master):
     return None
 
 
+# the input port that a net follows through buffers and inverters, with the parity on the way
+def source_port(netlist, net):
+    parity = 0
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return net, parity
+        master, _, pins = netlist.instances[driver[0]]
+        path = passes(master)
+        if path is None or driver[1] != path[1]:
+            return None, parity
+        net = netlist.find(pins.get(path[0], ""))
+        parity ^= path[2]
+    return None, parity
+
+
+# the stitch gates each scan_out with the scan enable, which is 1 while shifting
+def gated_by_scan_enable(netlist, index, pin):
+    master, _, pins = netlist.instances[index]
+    if not re.match(r"AND2x", master) or pin not in ("A", "B"):
+        return False
+    other = netlist.find(pins.get("B" if pin == "A" else "A", ""))
+    return source_port(netlist, other) == ("scan_en", 0)
+
+
+# the scan_out bit that a net reaches through buffers and inverters alone
+def scan_out_behind(netlist, net):
+    queue = [net]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        ports = [bit for bit in netlist.output_bits.get(net, []) if bit.startswith("scan_out")]
+        if ports:
+            return ports[0]
+        for index, pin in netlist.sinks.get(net, []):
+            path = passes(netlist.instances[index][0])
+            if path and pin == path[0]:
+                queue.append(netlist.output(index, path[1]))
+    return None
+
+
+# a scan_out gate on the net that scan_en does not open, for the failure message
+def closed_gate(netlist, net):
+    queue = [net]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for index, pin in netlist.sinks.get(net, []):
+            master, name, _ = netlist.instances[index]
+            path = passes(master)
+            if path and pin == path[0]:
+                queue.append(netlist.output(index, path[1]))
+            elif re.match(r"AND2x", master):
+                port = scan_out_behind(netlist, netlist.output(index, "Y"))
+                if port:
+                    return name, port
+    return None
+
+
 def next_stages(netlist, net, parity):
     stages = []
     seen = set()
@@ -141,6 +208,8 @@ def next_stages(netlist, net, parity):
             path = passes(master)
             if path and pin == path[0]:
                 queue.append((netlist.output(index, path[1]), parity ^ path[2]))
+            elif gated_by_scan_enable(netlist, index, pin):
+                queue.append((netlist.output(index, "Y"), parity))
     return stages
 
 
@@ -179,6 +248,9 @@ def trace_chains(netlist):
         where = bit
         while True:
             if not stages:
+                gate = closed_gate(netlist, netlist.find(bit) if not flops else netlist.output(flops[-1], "QN"))
+                if gate:
+                    raise ValueError(f"chain from {bit} ends at {gate[0]} to {gate[1]}, which scan_en does not open")
                 raise ValueError(f"chain from {bit} breaks after {len(flops)} flops: "
                                  f"{where} reaches no scan input and no scan_out")
             if len(stages) > 1:

@@ -4,7 +4,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from scan_shift import Netlist, is_scan_flop, next_stages, trace_chains  # noqa: E402
+from scan_shift import Netlist, is_scan_flop, next_stages, passes, source_port, trace_chains  # noqa: E402
 
 
 def statement_span(text, name):
@@ -61,9 +61,27 @@ def flop_behind(netlist, port):
     raise SystemExit(f"netlist_faults: no flop drives {port}")
 
 
+# the gate in front of the port's buffer
+def scan_out_gate(netlist, port):
+    net = netlist.find(port)
+    while True:
+        driver = netlist.driver.get(net)
+        if driver is None:
+            raise SystemExit(f"netlist_faults: nothing drives {port}")
+        master, name, pins = netlist.instances[driver[0]]
+        path = passes(master)
+        if path is None:
+            break
+        net = netlist.find(pins.get(path[0], ""))
+    for pin in ("A", "B"):
+        if source_port(netlist, netlist.find(pins.get(pin, ""))) == ("scan_en", 0):
+            return name, pin
+    raise SystemExit(f"netlist_faults: {name} ({master}) at {port} is not gated by scan_en")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["cut-chain", "stuck-enable", "hold-flop"])
+    parser.add_argument("fault", choices=["cut-chain", "stuck-enable", "closed-gate", "hold-flop"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--port", default="m_det_tvalid")
@@ -81,6 +99,10 @@ def main():
         _, name, _ = middle_flop(netlist)
         text = rewire(text, name, "SE", "1'b0")
         print(f"netlist_faults: {name} has SE tied to 0")
+    elif arguments.fault == "closed-gate":
+        name, pin = scan_out_gate(netlist, "scan_out[0]")
+        text = rewire(text, name, pin, "1'b0")
+        print(f"netlist_faults: {name} has its scan enable {pin} tied to 0")
     else:
         # the flop keeps whatever it powered up with, so its reset is gone
         master, name, pins = flop_behind(netlist, arguments.port)

@@ -32,10 +32,12 @@ module scan_chains (clk,
  wire gated_clk;
  wire next_a;
  wire next_b;
- wire scan_in0_buffered;
+ wire scan_en_buffered;
+ wire scan_in_buffered_0;
+ wire scan_out_gated_0;
 
- BUFx2_ASAP7_75t_L input0 (.A(scan_in[0]),
-    .Y(scan_in0_buffered));
+ BUFx2_ASAP7_75t_L scan_in_buffer_0 (.A(scan_in[0]),
+    .Y(scan_in_buffered_0));
  NAND2xp5_ASAP7_75t_L next_a_gate (.A(data_in[0]),
     .B(a2),
     .Y(next_a));
@@ -50,7 +52,7 @@ module scan_chains (clk,
  SDFHx1_ASAP7_75t_L a_reg0 (.CLK(clk),
     .D(next_a),
     .SE(scan_en),
-    .SI(scan_in0_buffered),
+    .SI(scan_in_buffered_0),
     .QN(a0));
  SDFHx1_ASAP7_75t_L a_reg1 (.CLK(clk),
     .D(next_b),
@@ -101,7 +103,12 @@ module scan_chains (clk,
     .SI(c2),
     .QN(c3));
 
- BUFx2_ASAP7_75t_L output0 (.A(a2),
+ BUFx2_ASAP7_75t_L scan_en_buffer (.A(scan_en),
+    .Y(scan_en_buffered));
+ AND2x2_ASAP7_75t_L scan_out_gate_0 (.A(a2),
+    .B(scan_en_buffered),
+    .Y(scan_out_gated_0));
+ BUFx2_ASAP7_75t_L output0 (.A(scan_out_gated_0),
     .Y(scan_out[0]));
  BUFx2_ASAP7_75t_L output1 (.A(b1),
     .Y(scan_out[1]));
