@@ -1,19 +1,20 @@
 CORNER_KIT := flow/kit.tcl flow/read_corners.tcl flow/constraints.tcl $(SDC_FUNC)
 VIEW_KIT := flow/kit.tcl flow/constraints.tcl $(SDC_FUNC)
-ROUTE_SETUP_FLOOR ?= -20
+ROUTE_SETUP_FLOOR ?= -60
 export ROUTE_SETUP_FLOOR
 
 # openroad prints a script's error on stdout alone
 STAGE = $(call TIME,$(1)) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2) > $(BUILD)/logs/$(1).out 2>&1 \
   || (grep -E '^Error|ERROR' $(BUILD)/logs/$(1).out; exit 1)
 
-.PHONY: stitch cts cts-repair groute route finish gds views
+.PHONY: stitch cts cts-repair groute route eco finish gds views
 
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
 cts-repair: $(BUILD)/cts_repaired.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
@@ -27,11 +28,17 @@ $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(CORNER_KIT)
 $(BUILD)/cts_repaired.odb: $(BUILD)/cts.odb flow/cts_repair.tcl flow/mend_hold.tcl $(CORNER_KIT)
 	$(call STAGE,cts_repair,flow/cts_repair.tcl)
 
-$(BUILD)/groute.odb: $(BUILD)/cts_repaired.odb flow/route.tcl $(CORNER_KIT)
+$(BUILD)/groute.odb: $(BUILD)/cts_repaired.odb flow/route.tcl flow/mend_hold.tcl $(CORNER_KIT)
 	env ROUTE_STEP=global $(call STAGE,groute,flow/route.tcl)
 
-$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl $(CORNER_KIT)
+# detailed routing has the machine to itself, and its result depends on the thread count, so that is pinned
+$(BUILD)/routed.odb: private OPENROAD := openroad -no_init -exit -threads 12
+$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/mend_hold.tcl $(CORNER_KIT)
 	env ROUTE_STEP=detail $(call STAGE,route,flow/route.tcl)
+
+# timing repair on the extracted routed design; not yet part of the chain to finish
+$(BUILD)/eco.odb: $(BUILD)/routed.odb flow/eco.tcl flow/mend_hold.tcl $(CORNER_KIT)
+	$(call STAGE,eco,flow/eco.tcl)
 
 # the layout picture needs the viewer, which draws offscreen
 $(BUILD)/final.odb: $(BUILD)/routed.odb flow/finish.tcl $(CORNER_KIT)

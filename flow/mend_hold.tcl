@@ -6,21 +6,21 @@ proc mend_hold {margin} {
   set master BUFx2_ASAP7_75t_R
   set step 10.0
   set added 0
-  # the paths are read out before any edit, which frees them
+  # every figure is read before the first edit: a query after one retimes the design and, after global
+  # routing, reroutes the changed nets
   set misses {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-    lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
-  }
-  foreach {name slack} $misses {
-    set pin [get_pins -quiet $name]
-    if {$pin eq {}} continue
-    set stages [expr {int(ceil(($margin - $slack) / $step))}]
+    set pin [get_property $path endpoint]
+    set stages [expr {int(ceil(($margin - [get_property $path slack]) / $step))}]
     if {[get_property $pin slack_max] < 4 * $stages * $step} continue
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend misses [get_full_name $pin] $stages
+  }
+  foreach {name stages} $misses {
+    set db_pin [sta::sta_to_db_pin [get_pins $name]]
+    lassign [[$db_pin getInst] getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      insert_buffer -buffer_cell $master -net [$net getName] -load_pins [list $name] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      insert_buffer -buffer_cell $master -load_pins [list $name] -location $location \
         -buffer_name "hold_mend_$added" -net_name "hold_mend_net_$added"
       incr added
     }

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/mend_hold.tcl
 
 set out $::env(OUT)
 set reports $out/reports
@@ -44,10 +45,19 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -max_utilization 75 -repair_tns 0
-  repair_timing -hold -hold_margin 10 -max_utilization 75
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+  # hold is mended here rather than by repair_timing, which reroutes the design for every buffer it adds
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set added [mend_hold 5]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_mend_hold.rpt
+    if {!$added} break
+  }
 
   check_placement -verbose
   estimate_parasitics -global_routing
