@@ -1,7 +1,8 @@
 CORNER_KIT := flow/kit.tcl flow/read_corners.tcl flow/constraints.tcl $(SDC_FUNC)
 VIEW_KIT := flow/kit.tcl flow/constraints.tcl $(SDC_FUNC)
 ROUTE_SETUP_FLOOR ?= -60
-export ROUTE_SETUP_FLOOR
+ROUTE_ITERATIONS ?= 64
+export ROUTE_SETUP_FLOOR ROUTE_ITERATIONS
 
 # openroad prints a script's error on stdout alone
 STAGE = $(call TIME,$(1)) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2) > $(BUILD)/logs/$(1).out 2>&1 \
@@ -28,12 +29,15 @@ $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(CORNER_KIT)
 $(BUILD)/cts_repaired.odb: $(BUILD)/cts.odb flow/cts_repair.tcl flow/mend_hold.tcl $(CORNER_KIT)
 	$(call STAGE,cts_repair,flow/cts_repair.tcl)
 
-$(BUILD)/groute.odb: $(BUILD)/cts_repaired.odb flow/route.tcl flow/mend_hold.tcl $(CORNER_KIT)
+$(BUILD)/groute_setup.odb: $(BUILD)/cts_repaired.odb flow/route.tcl $(CORNER_KIT)
 	env ROUTE_STEP=global $(call STAGE,groute,flow/route.tcl)
 
+$(BUILD)/groute.odb: $(BUILD)/groute_setup.odb flow/groute_hold.tcl flow/mend_hold.tcl $(CORNER_KIT)
+	$(call STAGE,groute_hold,flow/groute_hold.tcl)
+
 # detailed routing has the machine to itself, and its result depends on the thread count, so that is pinned
-$(BUILD)/routed.odb: private OPENROAD := openroad -no_init -exit -threads 12
-$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/mend_hold.tcl $(CORNER_KIT)
+$(BUILD)/routed.odb: private OPENROAD := openroad -no_init -exit -threads 14
+$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl $(CORNER_KIT)
 	env ROUTE_STEP=detail $(call STAGE,route,flow/route.tcl)
 
 # timing repair on the extracted routed design; not yet part of the chain to finish

@@ -27,9 +27,6 @@ foreach inst [$block getInsts] {
 }
 set target [expr {($cell_area + $macro_area) / 0.52}]
 
-# the height is a whole number of 2.16 um, so that rows, M4 pin tracks and the north macros all line up
-set height_grid 2.16
-set width_grid 0.216
 set bump_pitch 50.0
 set bump_reach 10.0
 
@@ -42,28 +39,17 @@ proc fits_bumps {side} {
   return [expr {$rest <= 2 * $::bump_reach}]
 }
 
-set best {}
-set height [snap [expr {sqrt($target / 1.65)}] $height_grid]
-while {$height < sqrt($target / 1.55) + 60} {
-  set width [snap [expr {max($target / $height, 1.55 * $height)}] $width_grid]
-  while {$width <= 1.65 * $height} {
-    if {[fits_bumps $width] && [fits_bumps $height]} {
-      break
-    }
-    set width [expr {$width + $width_grid}]
-  }
-  if {$width <= 1.65 * $height && [fits_bumps $height]} {
-    set area [expr {$width * $height}]
-    if {$best eq {} || $area < [lindex $best 2]} {
-      set best [list $width $height $area]
-    }
-  }
-  set height [expr {$height + $height_grid}]
+# the outline is frozen with the RTL (commit 408d893): the smallest core of 52% utilization near 1.6 : 1
+# whose die fits the bump grid, with a height of whole 2.16 um so that rows, M4 pin tracks and the north
+# macros line up; a later netlist must still fit it
+set width 304.776
+set height 196.560
+if {$width * $height < $target} {
+  error [format "floorplan: %.0f um2 at 52%% no longer fits the frozen core of %.0f um2" $target [expr {$width * $height}]]
 }
-if {$best eq {}} {
-  error "floorplan: no outline near 1.6 : 1 fits the bump grid"
+if {![fits_bumps $width] || ![fits_bumps $height]} {
+  error "floorplan: the frozen outline misses the bump grid"
 }
-lassign $best width height
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 

@@ -6,15 +6,20 @@ proc mend_hold {margin} {
   set master BUFx2_ASAP7_75t_R
   set step 10.0
   set added 0
-  # every figure is read before the first edit: a query after one retimes the design and, after global
-  # routing, reroutes the changed nets
-  set misses {}
+  # every figure is read before the first edit, since a query after one retimes the design
+  set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_property $path endpoint]
-    set stages [expr {int(ceil(($margin - [get_property $path slack]) / $step))}]
-    if {[get_property $pin slack_max] < 4 * $stages * $step} continue
-    lappend misses [get_full_name $pin] $stages
+    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
+  set misses {}
+  foreach {name slack} $ends {
+    set stages [expr {int(ceil(($margin - $slack) / $step))}]
+    if {[get_property [get_pins $name] slack_max] < 4 * $stages * $step} continue
+    lappend misses $name $stages
+  }
+  # edits are made on placement estimates, because after global routing each buffer would reroute the
+  # design; the caller routes the new nets afterwards
+  estimate_parasitics -placement
   foreach {name stages} $misses {
     set db_pin [sta::sta_to_db_pin [get_pins $name]]
     lassign [[$db_pin getInst] getLocation] x y

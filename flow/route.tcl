@@ -1,6 +1,5 @@
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/constraints.tcl
-source [file dirname [info script]]/mend_hold.tcl
 
 set out $::env(OUT)
 set reports $out/reports
@@ -49,24 +48,11 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
-  # hold is mended here rather than by repair_timing, which reroutes the design for every buffer it adds
-  for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-    set added [mend_hold 5]
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_mend_hold.rpt
-    if {!$added} break
-  }
-
   check_placement -verbose
   estimate_parasitics -global_routing
-  report_routing "global route after repair"
+  report_routing "global route after setup repair"
 
-  set file [open $reports/groute_setup.txt w]
-  puts $file [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  close $file
-  write_db $out/groute.odb
+  write_db $out/groute_setup.odb
   exit
 }
 
@@ -89,7 +75,7 @@ foreach vt {L SL R} {
 filler_placement -prefix FILL_ $fill_masters
 global_connect
 
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # the kit has no antenna rules, so this stays a check unless the LEF gains some
 if {[check_antennas -report_file $reports/antennas.rpt]} {

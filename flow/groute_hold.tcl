@@ -1,0 +1,37 @@
+source [file dirname [info script]]/read_corners.tcl
+source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/mend_hold.tcl
+
+set out $::env(OUT)
+set reports $out/reports
+read_db $out/groute_setup.odb
+read_constraints $sdc_file
+set_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+set ::clock_tree_built 1
+read_constraints $sdc_file
+free_scan_enable
+
+# hold is mended rather than repaired: repair_timing -hold reroutes the design for every buffer it adds,
+# so each pass reads the misses on the global route, adds the buffers and routes again
+global_route -congestion_report_file $reports/congestion_hold.rpt
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -global_routing
+  if {![mend_hold 5]} break
+  detailed_placement
+  global_route -congestion_report_file $reports/congestion_hold.rpt
+}
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage "global route after repair"
+report_check_types -max_slew -max_capacitance -max_fanout
+
+set file [open $reports/groute_setup.txt w]
+puts $file [sta::time_sta_ui [sta::worst_slack_cmd max]]
+close $file
+write_db $out/groute.odb
