@@ -38,7 +38,7 @@ Bench runs are named by their plusargs.
      - Clock gates inferred by synthesis dropped the priority of the synchronous reset, so gated registers were reset only on enabled edges. Ring pointers and slot-valid bits stayed unknown after power-up, and a core reset in traffic left the write pointer at its old value.
      - serious
      - Clock gates only through ``mmse_clock_gate``, whose enable is the group enable or the reset. Synthesis infers no gates.
-     - ``+test=core_reset`` and ``+test=resume`` on the RTL; the four-state Icarus simulation of the final netlist and the gate-level runs of these tests are still to be run
+     - ``+test=core_reset`` and ``+test=resume`` on the RTL and on the synthesized netlist (signoff's gate-level runs), and the four-state Icarus simulation (``make check-xprop``), which passes on the stitched netlist of run 06; both are still to be run on the final netlist
    * - R6
      - A synchronous TAP reset never acts while ``tck`` is parked, so a power-up value could start BIST in operation. A core reset during BIST cleared the core side while the TAP still requested, and BIST restarted after the ports were ready and overwrote an accepted beat.
      - serious
@@ -58,7 +58,7 @@ Bench runs are named by their plusargs.
      - With VDD and VSS bumps alternating on the 50 um grid, each rail's bumps are 70.7 um apart. A sheet model fitted to a drop measured on this kit gave about 2.6% at the block's floor of 1.05 W/mm2 from macros and bus, against 2.4% at power-virus load, and more under the north-edge macros.
      - serious
      - The bump pattern is kept. M8 and M9 are wide power straps over most of both layers, bump rows and columns lie within 10 um of every die edge, and an IR run on the placed design checks the grid before the outline is frozen.
-     - early IR run on the placed design, then signoff's IR check at power-virus load and the project's clock-buffer drop script
+     - early IR run on the placed design (run 04), then signoff's IR check at power-virus load, fed at the bump pads, with ``make check-ir-margin`` and ``make check-clock-drop`` on its results; the last three are still to be run on a routed design
    * - R10
      - The combining store's macro group covered part of the back-substitution region, leaving about 630 um2 of rows for 1,167 um2 of cells in a strip that was also a factor macro's pin channel.
      - serious
@@ -68,7 +68,7 @@ Bench runs are named by their plusargs.
      - The size table left out about 5,000 hold buffers on the 1,766 memory inputs and undercounted the QR engine's products, about 18 of 18 bits. The block landed nearer 65,000 cells than 49,000, and the QR band filled to 94%.
      - serious
      - The table counts the products and the hold buffers, the memory clock pins hang on the register tree, and the word widths are the smallest that the model allows. The planned size is corrected if the first synthesis with ``LANES`` = 2 is still above it.
-     - cell count of each unit at the first synthesis, in the run records
+     - cell count of each unit at the first synthesis, in the run records, and the hold buffers counted after the clock tree and after global route (run 06)
    * - R12
      - The 84 um factor macros, flush with the north edge, reached into the QR band, and the band reached the sample buffer. Pin channels of 6 and 12 um beside macros got no tap cells.
      - minor

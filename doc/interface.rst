@@ -195,7 +195,7 @@ A transfer takes place on a rising edge of ``clk`` where ``TVALID`` and ``TREADY
      - out
      - 17
      - per chain
-     - 0 in the RTL; the chains are stitched after synthesis
+     - 0 in the RTL and whenever ``scan_en`` is 0; the chains are stitched after synthesis
 
 Sample stream
 ~~~~~~~~~~~~~

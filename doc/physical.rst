@@ -15,7 +15,7 @@ Its height is a whole number of 2.16 um, so that the rows (0.27 um), the M4 pin 
 The die adds a margin of 2.16 um on every side, which gives the outermost rails room for their vias and keeps the same alignment.
 
 Both sides of the die must fit the 50 um bump grid with a bump row and a bump column within 10 um of every edge, so each side is at most 20 um above a multiple of 50 um.
-The floorplan script takes the smallest core of at least the 52% area whose aspect ratio lies between 1.55 and 1.65 and whose die fits the bump grid.
+The outline is the smallest core of at least the 52% area whose aspect ratio lies between 1.55 and 1.65 and whose die fits the bump grid.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,8 @@ The floorplan script takes the smallest core of at least the 52% area whose aspe
 
 At 52% exactly the core would be 297 x 186 um and the die 302 x 190 um, whose height lies 40 um above a multiple of 50 um.
 The next height that fits is 196.56 um, and the width then follows from the aspect ratio, which costs 4.1 points of utilization.
-The outline is recomputed at every synthesis until RTL freeze.
+The outline was computed this way from the synthesis of commit 408d893 and is frozen with the RTL (Specification, RTL freeze).
+The floorplan script now places that outline and stops if a later netlist no longer fits it at 52%.
 
 Floorplan
 ---------
@@ -444,21 +445,31 @@ Every buffer of the trees is ``BUFx12_ASAP7_75t_L``, and the sinks are clustered
 Clock wires are estimated with the resistance and capacitance of M5 (``set_wire_rc -clock -layer M5``), because the platform's clock estimate of 51 ohm/um is far above M5's 19, and they are routed on M4 to M7.
 The clock gates (``ICGx2``) are sinks of the ``clk`` tree, and each gated branch gets a tree of its own below its gate.
 
-The eleven macros' clock pins are taken off ``clk`` while the tree is built, so the builder makes no macro tree of its own, which would clock the macros apart from the flops that feed them.
-After the build each macro pin is joined to the leaf net of the register tree whose driver lies nearest to it, so a macro is clocked like the flops around it.
-The farthest of these drivers stands 66 um from its pin (``u_fstore2/u_macro``), since few flops lie in the channels in front of the macros.
+The eleven macros' clock pins are taken off ``clk`` while the tree is built, so the builder makes no macro tree of its own, which would clock the macros apart from the registers that feed them.
+After the build each macro gets its own ``BUFx12_ASAP7_75t_L`` beside its clock pin, in the channel that its pins face.
+The pin alone loads its net with 25 fF, and three macros hung on one leaf net had arrived up to 100 ps after the leaf's registers, behind 60 um of wire.
+The buffer's input is joined to the net of the register tree whose driver's arrival, plus the buffer's own delay, comes nearest to the mean latency of the registers that launch into the macro, among the nets within 60 um.
+The choice is refined three times, since the buffer's delay follows its wire, and each macro keeps the net that came nearest.
+The macros' clock pins then arrive within 20 ps of their launching registers at SS.
 
 Once the tree stands, the stage sets ``::clock_tree_built`` and reads ``func.sdc`` again, so that every port budget counts from the mean arrival of the registers' clock (``at_mean_arrival``).
-It then repairs slew and capacitance, setup at SS and hold at both corners, with the macros' typical views read into both.
+``flow/cts_repair.tcl`` then repairs slew and capacitance, setup at SS and hold at both corners, with the macros' typical views read into both.
 Hold is repaired to 10 ps above the limit, because sign-off extracts its own parasitics.
 The scan enable is left free, as in placement, so the shift paths get their hold repair.
+``repair_timing -hold`` leaves some endpoints (RSZ-0064), mostly scan inputs where a chain steps from a gated branch of the tree to a free one.
+``flow/mend_hold.tcl`` gives each endpoint still within 5 ps of its hold limit a string of ``BUFx2_ASAP7_75t_R`` in front of its pin, one for each 10 ps of the miss, where the setup slack at that pin is at least four times the added delay.
 A final detailed placement may move a cell up to 1,000 um, because the hold cells gather in front of the macro pins, and with the default reach of 27 um the placement failed (DPL-0036).
 
 Routing
 -------
 
-``flow/route.tcl`` runs in two steps, so that a run can be judged at global route before the much longer detailed route starts.
-``make groute`` routes globally and repairs, and ``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-20 ps by default).
+Global routing is judged before the much longer detailed route starts.
+``make groute`` routes globally, repairs slew, capacitance and setup (``flow/route.tcl``, ``groute_setup.odb``), then mends hold (``flow/groute_hold.tcl``, ``groute.odb``).
+``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-60 ps by default), because setup gains 20 to 45 ps from global route to extraction on this kit and the ECO stage takes the rest.
+The detailed route runs on 14 threads, pinned, with at most ``ROUTE_ITERATIONS`` iterations (64 by default).
+
+Hold is mended and not repaired after global route, because ``repair_timing -hold`` there reroutes the design for every buffer that it adds, and it had not finished its first iteration after 30 minutes.
+Each pass reads the misses on the global-route parasitics, adds the buffer strings on placement estimates, legalizes and routes globally again.
 
 Signals route on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the supply straps.
 The global router takes half of M2's tracks and 35% of M3's away for pin access and 15% of M4 to M7.
@@ -495,7 +506,7 @@ M6 holds the crossing bus above the macros, and M7 is nearly empty, so the upper
 The channel between the two columns of the combining store takes the 1,056 pins of those macros and, after the tree, most of their hold cells.
 It is where the global route overflows first once the hold cells are in, with M6 and M4 the most crowded layers there.
 
-After global route the stage repairs slew, capacitance, setup and hold on the global-route parasitics, legalizes, and reroutes the changed nets.
+After global route the stage repairs slew, capacitance and setup on the global-route parasitics, legalizes, and reroutes the changed nets.
 Before the detailed route every gap of every row is filled, with decap cells where they fit (``DECAPx10`` down to ``DECAPx1``) and ``FILLER`` and ``FILLERxp5`` in the rest, each of the threshold voltage of its neighbours.
 The decap cells carry M1 shapes of their own, so they go in before the router, whose wires then keep their spacing to them.
 The kit's technology LEF has no antenna rules, so ``check_antennas`` stays clean and no diode is inserted.
@@ -518,13 +529,19 @@ The kit has no layout of the fakeram macros, so their cells stay empty in the GD
      - ``stitched.odb``, ``reports/scan_chains.tsv``
    * - ``cts``
      - ``flow/cts.tcl``
-     - ``cts.odb``
+     - ``tree.odb``, ``cts.odb``
+   * - ``cts-repair``
+     - ``flow/cts_repair.tcl``, ``flow/mend_hold.tcl``
+     - ``cts_repaired.odb``
    * - ``groute``
-     - ``flow/route.tcl``
-     - ``groute.odb``
+     - ``flow/route.tcl``, ``flow/groute_hold.tcl``
+     - ``groute_setup.odb``, ``groute.odb``
    * - ``route``
      - ``flow/route.tcl``
      - ``routed.odb``, ``routed.spef``
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``eco.odb``, ``eco.spef``; written, not yet run, and not yet ahead of ``finish``
    * - ``finish``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``reports/final.png``

@@ -712,6 +712,7 @@ Chains never mix clocks, and the gated branches of a clock belong to that clock'
 
 ``SDFH`` has only an inverted output, ``QN``, in both capture and shift, so every flop passes the complement of its scan input to the next.
 A chain with an odd number of flops therefore returns the complement of the pattern shifted in, and the scan shift simulation expects it.
+Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 in operation even where the chain ends on a datapath flop that no reset reaches.
 The TAP's flops, the status synchronizer on ``tck`` included, are asynchronous-reset flops and the only flops outside the chains.
 ``trst_n`` is held low during scan test, so that the TAP's outputs stay constant.
 
@@ -773,6 +774,28 @@ The cell area is 13,882 um2 without the memories, so the outline follows from th
 The memories have 1,766 inputs (chip enable, write enable, address and data): 4 x 74 on the sample buffer, 3 x 138 on the factor store and 4 x 264 on the combining store.
 Each needs about 50 ps of hold at every corner, or three to five buffers, 5,300 to 8,800 in all, on top of the synthesized count.
 The lower figure assumes that the memory clock pins hang on the register tree, which keeps the clock skew to the macros small.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 408d893, whose synthesis gives the sizes above.
+Later RTL changes need a reason from a report, a review or a failing test, and each is recorded with its reason in the run records.
+
+The outline is fixed from that synthesis.
+The cell area with the scan flops swapped in is 15,465 um2 and the macro area 13,247 um2, so 52% starting utilization needs a core of 55,215 um2.
+The core is the smallest rectangle of at least that area, with an aspect ratio between 1.55 and 1.65 and the long side east to west, whose die fits the 50 um bump grid (Physical design, Outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - core
+     - 304.776 x 196.560 um, 59,907 um2
+   * - die
+     - 309.096 x 200.880 um, 62,091 um2
+   * - starting utilization
+     - 47.9%
 
 Margins
 -------

@@ -58,3 +58,12 @@ Runs
      - 2,489
      - not routed
      - 19,319
+   * - 06 first full pass
+     - 20f500a, back end 9c23f06
+     - global route, first hold-mending pass
+     - -21.3
+     - -0.11
+     - -105 before mending
+     - 0
+     - not routed
+     - 17,799 before the hold buffers of global route

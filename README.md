@@ -8,44 +8,57 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 
 ## Targets and results
 
-Layout figures are from run 04 at commit 20f500a, and function figures from `signoff` at the same RTL, unless a row says otherwise.
+Placement figures are from run 04 at commit 20f500a, back-end figures from run 06 on the flow of commit 9c23f06, and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
 The picture is a unit map of the placed design: rotator orange, boundary unit red, the rest of the QR engine yellow, estimate ingress green, back-substitution purple, apply lanes blue, sample ingress and egress teal, crossing-bus stages light grey at the west and east edges, macros dark.
-Timing is at SS (0.63 V, 100 C) with 5% OCV, scan flops and clock gates in, and ideal clocks, because the clock tree is not built yet.
+Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, on estimated or global-route parasitics, because the design is not yet routed in detail.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.2 ps) | met at placement within 2 ps, clocks ideal | run 04 |
-| setup at placement, within 5% of the period | at least -51 ps | -1.6 ps, TNS -2.9 ps | run 04 |
-| hold (ideal clocks) | at least 0 | +11.5 ps | run 04 |
+| core clock | 983.04 MHz (1017.2 ps) | not signed off: the design is not routed in detail | |
+| setup after the clock tree and repair | 0 | -11.4 ps, TNS -0.12 ns (estimated wires) | run 06 |
+| setup after global route and repair | 0 | -21.3 ps, TNS -0.11 ns, 12 endpoints | run 06 |
+| hold after the clock tree and repair | 0 | +2.3 ps at FF (estimated wires), 1,461 hold buffers | run 06 |
+| hold after global route | 0 | -105 ps before mending; 3,279 endpoints mended with 11,772 buffers | run 06 |
+| global-route overflow | 0 | 0 | run 06 |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
 | estimate rate in block order | at most 897 cycles an estimate | 260 cycles | bench `+test=estimates` |
 | starting utilization | 52% rule | 47.9%, the core fitted to the bump grid | run 04 |
-| SLVT share | at most 25% of cells | 45 of 103,171 cells at placement | run 04 |
-| static IR at 1.25 times power-virus power | at most 3% a rail | not measured yet | |
+| outline, frozen with the RTL | 1.6 : 1 at 52% | core 304.776 x 196.560 um (59,907 um2), die 309.096 x 200.880 um (62,091 um2) | run 04 |
+| SLVT share | at most 25% of cells | 45 of 103,188 cells on the stitched design | run 06 |
+| static IR at 1.25 times power-virus power | at most 3% a rail | not measured on a routed design; 7.6% VDD and 7.2% VSS estimated on the placed design with static activity | run 04 |
 | clock-buffer drop at that load | at most 2% | not measured yet | |
 | synthesized cells | planned 49,000 | 104,114; the specification's plan is corrected | run 04 |
 | bench against the model | every run | 11 of 11 pass | `signoff` function checks |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff` function checks |
-| coverage | 90% lines and branches | 98.6% lines, 96.8% branches | `signoff` function checks |
+| coverage | 90% lines and branches | 98.6% lines, 96.9% branches | `signoff` function checks |
+| crossings, structure, equivalence | every check | pass on the stitched design; `rtl` fails there (see Status) | `signoff --only` on the stitched design |
 
 ## Status
 
+The RTL is frozen at commit 408d893, and the outline with it: a core of 304.776 x 196.560 um (59,907 um2) in a die of 309.096 x 200.880 um (62,091 um2), computed from that synthesis (Specification, RTL freeze).
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Closed:
 - the specification, the interface and the bit-exact arithmetic, with the reference model and its error analysis (`doc/accuracy.rst`);
-- the full RTL at full size, each unit with a unit bench against the model;
+- the full RTL at full size, each unit with a unit bench against the model, and its freeze with the outline;
 - the self-checking top-level bench, whose eleven runs pass on the RTL and on the synthesized netlist (gate-level, from three random starts and all ones);
-- mutants (27 of 30 and 19 of 20) and coverage (98.6% of lines, 96.9% of branches) above their bars, and both BIST faults caught;
-- the constraints of both modes, held by `signoff --early` to the specification's limits on the placed design;
-- the flow through detailed placement on the designed floorplan, with setup within 2 ps of the period at SS.
+- mutants (27 of 30 and 19 of 20) and coverage (98.6% of lines, 96.9% of branches) above their bars, both BIST faults caught, and coverage in CI;
+- the constraints of both modes, held by `signoff --early` to the specification's limits;
+- the flow through global routing without overflow: scan stitching into 17 chains with port buffers and gated `scan_out`, the clock tree with each macro clocked by its own buffer at the latency of the registers that launch into it, and repair;
+- the sign-off configuration for the whole run (scan as inserted, every crossing listed, the structure allowances, IR fed at the bump pads) and `make signoff`;
+- the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; the first three pass on the stitched design.
 
 Open:
-- the clock tree, scan stitching, routing, GDS and the full sign-off, and with them RTL freeze: the stages are written (`make stitch cts groute route finish gds views`), but their first trial, on an older placement, stopped at global route with 2,489 overflows in the channel between the combining-store columns and 20,007 hold buffers in front of the memories (run 05);
-- static IR at the power-virus load: the estimated run on the placed design, with a static input activity of 0.25, reads well above the limit and does not yet rest on the bench's activity;
+- detailed routing, finish, the GDS, the views and the full sign-off verdict: the stages are in place (`make route finish gds views signoff`), but this pass stopped after global route, and `runs/signoff.csv` is not recorded yet;
+- signoff's `rtl` check fails on the stitched design: 1,209 registers differ from the RTL, 281 are unmatched and 148 undecided, mostly carry-save product registers, while `equiv` proves the stitched netlist equal to the synthesized one;
+- hold after global route needed 11,772 more buffers, because the global route's clock wires are slower than the clock tree's estimate at some leaves; the ECO stage (`flow/eco.tcl`) for the routed database is written and not yet run;
+- static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI takes about 45 minutes against the aim of 20, most of it in timing-driven global placement.
+- CI takes about 45 minutes against the aim of 20, most of it in timing-driven global placement;
+- `make` judges stages by file dates, not content, so a new checkout rebuilds from synthesis.
 
 The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,114.
 
@@ -59,6 +72,7 @@ It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.t
 It took about 45 minutes on 15 cores in a fresh clone, most of it in timing-driven global placement.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
+`make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
 
 ## Tools
 
