@@ -54,6 +54,13 @@ The back end is at commit 9c23f06.
      -
      - 3,279 endpoints, 11,772 buffers
      -
+     - 0
+     - about 45 min
+   * - global route, hold mended (second pass)
+     -
+     -
+     - 1,693 endpoints, 4,194 buffers
+     -
      - not known
      -
 
@@ -82,7 +89,9 @@ On its parasitics setup fell to -238 ps, mostly from slow slews on nets that are
 Hold fell to -105 ps on 3,583 endpoints, because the routed clock wires are slower than the tree's estimate at some leaves.
 ``repair_timing -hold`` on global-route parasitics reroutes the design for every buffer it adds, and it had not finished its first iteration after 30 minutes, so the stage now mends hold with buffer strings on placement estimates and routes globally again.
 Its first pass added 11,772 buffers in front of 3,279 endpoints.
-The global route that follows it had run for over 35 minutes, against 8 for the first, when the session ended, so the buffer strings most likely crowd the router; its result is not known.
+The global route that follows took about 45 minutes, against 8 for the first, and wrote no congestion report, so it ended without overflow.
+On its parasitics 1,693 endpoints were still short of hold, and the second pass added 4,194 more buffers.
+Mending on global-route parasitics therefore does not converge here, and the third route had not ended when the session did.
 
 What follows: the hold misses should be removed at their cause rather than mended.
 The chains should keep to one branch of the tree where they can, and the tree's wire estimate should match the global route's clock wires, so that repair after the tree sees the skew that routing gives.

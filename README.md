@@ -18,7 +18,7 @@ Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, on estimated or glo
 | setup after the clock tree and repair | 0 | -11.4 ps, TNS -0.12 ns (estimated wires) | run 06 |
 | setup after global route and repair | 0 | -21.3 ps, TNS -0.11 ns, 12 endpoints | run 06 |
 | hold after the clock tree and repair | 0 | +2.3 ps at FF (estimated wires), 1,461 hold buffers | run 06 |
-| hold after global route | 0 | -105 ps before mending; 3,279 endpoints mended with 11,772 buffers | run 06 |
+| hold after global route | 0 | -105 ps before mending; 11,772 buffers on 3,279 endpoints, then 4,194 on the 1,693 still short | run 06 |
 | global-route overflow | 0 | 0 | run 06 |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
@@ -52,7 +52,7 @@ Closed:
 Open:
 - detailed routing, finish, the GDS, the views and the full sign-off verdict: the stages are in place (`make route finish gds views signoff`), but this pass stopped after global route, and `runs/signoff.csv` is not recorded yet;
 - signoff's `rtl` check fails on the stitched design: 1,209 registers differ from the RTL, 281 are unmatched and 148 undecided, mostly carry-save product registers, while `equiv` proves the stitched netlist equal to the synthesized one;
-- hold after global route needed 11,772 more buffers, because the global route's clock wires are slower than the clock tree's estimate at some leaves; the ECO stage (`flow/eco.tcl`) for the routed database is written and not yet run;
+- hold after global route: mending added 11,772 buffers and then 4,194 more without converging, because the global route's clock wires are slower than the clock tree's estimate at some leaves and chains step between gated and free branches; the cause must be removed before the detailed route, and the ECO stage (`flow/eco.tcl`) for the routed database is written and not yet run;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
