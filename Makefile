@@ -2,6 +2,9 @@ DESIGN := itzehoe_mmse
 BUILD := build/$(DESIGN)
 THREADS := 8
 PYTHON_EXE ?= python3
+
+# stages are judged by the content of their committed inputs, not by the checkout's dates
+KEEP_DATES := $(shell python3 scripts/keep_dates.py $(BUILD)/file_dates.json)
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
@@ -78,6 +81,9 @@ floorplan-faults: $(BUILD)/global.odb
 	grep -q "u_fstore0/u_macro: outside the core" $(BUILD)/logs/floorplan_faults.txt
 	grep -q "fh_in\[7\]: .* inside the QR band" $(BUILD)/logs/floorplan_faults.txt
 	grep -q "m_det_tvalid: on the west edge" $(BUILD)/logs/floorplan_faults.txt
+	! openroad -python -exit scripts/check_floorplan.py --odb $(BUILD)/global.odb --flow flow --stitched \
+	  > $(BUILD)/logs/floorplan_unstitched.txt 2>&1
+	grep -q "scan: no chain stitched" $(BUILD)/logs/floorplan_unstitched.txt
 
 clean-flow:
 	rm -rf $(BUILD)

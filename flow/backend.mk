@@ -22,6 +22,8 @@ views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
 
 $(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/stitch.tcl flow/constraints.tcl $(SDC_FUNC) $(KIT) | $(BUILD)/logs
 	$(call STAGE,stitch,flow/stitch.tcl)
+	openroad -python -exit scripts/check_floorplan.py --odb $@ --flow flow --stitched > $(BUILD)/logs/stitch_check.txt 2>&1 \
+	  || (cat $(BUILD)/logs/stitch_check.txt; rm $@; exit 1)
 
 $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(CORNER_KIT)
 	$(call STAGE,cts,flow/cts.tcl)
@@ -29,23 +31,24 @@ $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(CORNER_KIT)
 $(BUILD)/cts_repaired.odb: $(BUILD)/cts.odb flow/cts_repair.tcl flow/mend_hold.tcl $(CORNER_KIT)
 	$(call STAGE,cts_repair,flow/cts_repair.tcl)
 
-$(BUILD)/groute_setup.odb: $(BUILD)/cts_repaired.odb flow/route.tcl $(CORNER_KIT)
+$(BUILD)/groute_setup.odb: $(BUILD)/cts_repaired.odb flow/route.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	env ROUTE_STEP=global $(call STAGE,groute,flow/route.tcl)
 
-$(BUILD)/groute.odb: $(BUILD)/groute_setup.odb flow/groute_hold.tcl flow/mend_hold.tcl $(CORNER_KIT)
+$(BUILD)/groute.odb: $(BUILD)/groute_setup.odb flow/groute_hold.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	$(call STAGE,groute_hold,flow/groute_hold.tcl)
 
 # detailed routing has the machine to itself, and its result depends on the thread count, so that is pinned
 $(BUILD)/routed.odb: private OPENROAD := openroad -no_init -exit -threads 14
-$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl $(CORNER_KIT)
+$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	env ROUTE_STEP=detail $(call STAGE,route,flow/route.tcl)
 
-# timing repair on the extracted routed design; not yet part of the chain to finish
-$(BUILD)/eco.odb: $(BUILD)/routed.odb flow/eco.tcl flow/mend_hold.tcl $(CORNER_KIT)
+# the last setup and hold misses are repaired on the extracted routed design
+$(BUILD)/eco.odb: private OPENROAD := openroad -no_init -exit -threads 14
+$(BUILD)/eco.odb: $(BUILD)/routed.odb flow/eco.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	$(call STAGE,eco,flow/eco.tcl)
 
 # the layout picture needs the viewer, which draws offscreen
-$(BUILD)/final.odb: $(BUILD)/routed.odb flow/finish.tcl $(CORNER_KIT)
+$(BUILD)/final.odb: $(BUILD)/eco.odb flow/finish.tcl $(CORNER_KIT)
 	QT_QPA_PLATFORM=offscreen $(call STAGE,finish,-gui flow/finish.tcl)
 
 # the technology file's LEF paths count from the DEF's folder, so the GDS is streamed from there

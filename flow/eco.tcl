@@ -7,6 +7,7 @@ set reports $out/reports
 read_db $out/routed.odb
 set_parasitics
 set_dont_use $dont_use
+source [file dirname [info script]]/routing_layers.tcl
 set block [ord::get_db_block]
 read_routed_parasitics $out/routed.spef
 free_scan_enable

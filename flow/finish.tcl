@@ -3,7 +3,7 @@ source [file dirname [info script]]/constraints.tcl
 
 set out $::env(OUT)
 set reports $out/reports
-read_db $out/routed.odb
+read_db $out/eco.odb
 set block [ord::get_db_block]
 
 # decap and fill went in ahead of the router, so only gaps that a late repair opened can remain

@@ -8,10 +8,7 @@ read_db $out/groute_setup.odb
 read_constraints $sdc_file
 set_parasitics
 set_dont_use $dont_use
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
+source [file dirname [info script]]/routing_layers.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_file
 free_scan_enable

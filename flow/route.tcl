@@ -20,13 +20,7 @@ read_constraints $sdc_file
 set_parasitics
 set_dont_use $dont_use
 
-# clock nets start on M4, so that their M5 estimate holds
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# M2 keeps half of its tracks for pin access, M3 a third; above that only the supply straps block tracks
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
+source [file dirname [info script]]/routing_layers.tcl
 
 if {$step eq "global"} {
   global_route -congestion_report_file $reports/congestion.rpt -verbose

@@ -195,7 +195,7 @@ def check_pins(block, um, core_height):
             fail(f"crossing bus bit {bit}: west and east pins at different heights")
 
 
-def check_scan(block, flow):
+def check_scan(block, flow, stitched):
     kit = (flow / "kit.tcl").read_text()
     if not re.search(r"set dont_use \{[^}]*DFFHQx4", kit):
         fail("flow: DFFHQx4, which has no scan twin, is not in the don't-use list")
@@ -217,7 +217,9 @@ def check_scan(block, flow):
             continue
         if reaches_scan_input(bterm.getNet()):
             chains += 1
-    if chains == 0:
+    if chains == 0 and stitched:
+        fail("scan: no chain stitched")
+    elif chains == 0:
         notes.append("scan chains: none stitched yet, so the chain count is not checked")
     elif chains != CHAINS:
         fail(f"scan: {chains} chains stitched, {CHAINS} expected")
@@ -265,6 +267,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--stitched", action="store_true", help="the database must hold every scan chain")
     arguments = parser.parse_args()
 
     path = Path(arguments.odb)
@@ -285,7 +288,7 @@ def main():
     check_utilization(block, um, width * height)
     check_macros(block, um)
     check_pins(block, um, height)
-    check_scan(block, Path(arguments.flow))
+    check_scan(block, Path(arguments.flow), arguments.stitched)
     check_layers(block, Path(arguments.flow))
 
     for note in notes:
