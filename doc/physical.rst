@@ -370,7 +370,8 @@ The netlist keeps its modules, so every cell of the linked design carries its in
 The scan script swaps every ``DFFHQN`` for the ``SDFH`` of the same drive and ties its scan input to its own output until the chains are stitched.
 
 ``make ci-place`` runs the flow through global placement, reads ``shift.sdc`` on the placed design, and runs ``scripts/check_floorplan.py``.
-That script holds the design to the outline, utilization, macro, channel and pin rules above, to scan flops throughout outside the TAP, to signal routing up to M7, and to 17 chains once they are stitched.
+That script holds the design to the outline, utilization, macro, channel and pin rules above, to scan flops throughout outside the TAP, and to signal routing up to M7.
+The stitch stage runs it again on ``stitched.odb`` with ``--stitched``, where it must find all 17 chains, and ``make floorplan-faults`` checks that this fails on the unstitched design.
 ``tests/cases/floorplan_faults.tcl`` plants a turned macro, two overlapping macros, a bus pin in the band and a stream pin on the wrong edge, and the check must name each.
 
 Scan chains
@@ -512,7 +513,11 @@ The decap cells carry M1 shapes of their own, so they go in before the router, w
 The kit's technology LEF has no antenna rules, so ``check_antennas`` stays clean and no diode is inserted.
 The routed database is written before extraction, which drops the router's patches.
 
-``flow/finish.tcl`` fills any gap that remains, connects the supplies, and stops unless every site of every row is taken.
+``flow/eco.tcl`` works on the extracted routed design.
+It resizes cells on setup misses and mends hold with buffer strings, legalizes, removes the wires of every net whose cells were added, moved or resized, and routes those nets again from an incremental global route.
+It then fills the gaps again and extracts ``eco.spef``.
+
+``flow/finish.tcl`` reads ``eco.odb``, fills any gap that remains, connects the supplies, and stops unless every site of every row is taken.
 It writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without fill, decap and tap cells, extracts ``final.spef``, and reports timing at both corners.
 It runs in the viewer, offscreen, and saves ``reports/final.png`` without the supply nets and M8 and M9.
 The GDS is streamed by KLayout from the build folder with the platform's layer map, in a technology file whose LEF paths count from that folder, and the kit's cell GDS is merged in with the cells kept as instances.
@@ -541,7 +546,7 @@ The kit has no layout of the fakeram macros, so their cells stay empty in the GD
      - ``routed.odb``, ``routed.spef``
    * - ``eco``
      - ``flow/eco.tcl``
-     - ``eco.odb``, ``eco.spef``; written, not yet run, and not yet ahead of ``finish``
+     - ``eco.odb``, ``eco.spef``
    * - ``finish``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``reports/final.png``
@@ -556,4 +561,6 @@ The kit has no layout of the fakeram macros, so their cells stay empty in the GD
      - ``build/signoff/itzehoe_mmse/``, ``bumps.toml``
 
 Every stage reads its database from the build folder and writes its own, so ``make`` restarts from the last one that is still up to date.
+A new checkout dates every file afresh, so ``scripts/keep_dates.py`` runs each time the Makefile is read.
+It keeps each committed file's content hash and date in ``file_dates.json`` in the build folder and gives a file whose content is unchanged its recorded date back, so a stage is rebuilt only when the content of an input changed.
 ``THREADS`` and ``BUILD`` work as for the earlier stages.

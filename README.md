@@ -58,7 +58,6 @@ Open:
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
 - CI takes about 45 minutes against the aim of 20, most of it in timing-driven global placement;
-- `make` judges stages by file dates, not content, so a new checkout rebuilds from synthesis.
 
 The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,114.
 
