@@ -366,6 +366,8 @@ Flow
 Synthesis maps at the slow corner (SS, 0.63 V, 100 C) for a 1017.2 ps clock, with Booth multipliers, carry-save trees and Kogge-Stone carries, to LVT cells.
 Flops are mapped only to cells with a scan twin, so ``DFFHQx4`` and ``DFFLQx4`` are in the don't-use list, and the kit's clock gate stays where the RTL instantiates it.
 No clock gate is inferred.
+Register arrays are mapped to flops before the generic synthesis, and state machines keep the encoding of the RTL.
+Otherwise the memory passes drop constant bit lanes, join words and move read registers, and the state machines are recoded one-hot, so flops would carry the names of other words and bits than the RTL's and signoff's ``rtl`` check would pair them wrongly.
 The netlist keeps its modules, so every cell of the linked design carries its instance path (``u_qr_engine/...``), and every flop is named after its register (``u_qr_engine/u_rotator/r_im_3[38]_reg``).
 The scan script swaps every ``DFFHQN`` for the ``SDFH`` of the same drive and ties its scan input to its own output until the chains are stitched.
 

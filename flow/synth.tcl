@@ -17,8 +17,15 @@ foreach folder [lsort -unique [lmap file $::env(RTL_FILES) {file dirname $file}]
 read_slang --keep-hierarchy --top $top {*}$include_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# Booth multipliers, carry-save trees and Kogge-Stone carries
-synth -top $top -hieropt -booth -arith_tree -extra-map +/choices/kogge-stone.v -noabc
+# register arrays become flops before synth, whose memory passes would drop constant bit lanes, join words
+# and move read registers, and so name flops after other words and bits than the RTL's
+yosys proc -norom
+memory_collect
+memory_map
+opt_clean
+
+# Booth multipliers, carry-save trees and Kogge-Stone carries; state machines keep their RTL encoding
+synth -top $top -hieropt -nofsm -booth -arith_tree -extra-map +/choices/kogge-stone.v -noabc
 opt -purge
 
 # flops only with scan twins
