@@ -125,7 +125,7 @@ $(BUILD)/bumps.toml: $(BUILD)/final.odb scripts/bump_sources.py
 	  || (tail -3 $(BUILD)/logs/bumps.log; exit 1)
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record)
 
 include flow/checks.mk
 include flow/backend.mk

@@ -2,13 +2,14 @@ include = ["signoff/itzehoe_mmse.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+# the build folder of the run to be judged
 [vars]
-odb = "build/itzehoe_mmse/final.odb"
+build = "build/itzehoe_mmse"
 
 [files]
-synth = "build/itzehoe_mmse/synth.v"
-odb = "$odb"
-gds = "build/itzehoe_mmse/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -148,7 +149,7 @@ to_ns = "virus_end_ns"
 # the feed points under the bumps are generated from the layout, and must equal those of the final database
 [[rebuilt]]
 committed = "signoff/bumps.toml"
-built = "build/itzehoe_mmse/bumps.toml"
+built = "$build/bumps.toml"
 
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
