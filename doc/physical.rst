@@ -510,8 +510,9 @@ The channel between the two columns of the combining store takes the 1,056 pins 
 It is where the global route overflows first once the hold cells are in, with M6 and M4 the most crowded layers there.
 
 After global route the stage repairs slew, capacitance and setup on the global-route parasitics, legalizes, and reroutes the changed nets.
-Before the detailed route every gap of every row is filled, with decap cells where they fit (``DECAPx10`` down to ``DECAPx1``) and ``FILLER`` and ``FILLERxp5`` in the rest, each of the threshold voltage of its neighbours.
-The decap cells carry M1 shapes of their own, so they go in before the router, whose wires then keep their spacing to them.
+The rows are filled only after routing, with ``FILLER`` and ``FILLERxp5``, which carry no shape but the rails.
+The detailed router's memory grows with every instance, and with the rows filled beforehand it took 45 GB at six threads.
+The kit's decap cells carry M1 shapes of their own, which the router would have to avoid, so the block has no decap cells.
 The kit's technology LEF has no antenna rules, so ``check_antennas`` stays clean and no diode is inserted.
 The routed database is written before extraction, which drops the router's patches.
 
@@ -519,7 +520,7 @@ The routed database is written before extraction, which drops the router's patch
 It resizes cells on setup misses and mends hold with buffer strings, legalizes, removes the wires of every net whose cells were added, moved or resized, and routes those nets again from an incremental global route.
 It then fills the gaps again and extracts ``eco.spef``.
 
-``flow/finish.tcl`` reads ``eco.odb``, fills any gap that remains, connects the supplies, and stops unless every site of every row is taken.
+``flow/finish.tcl`` reads ``eco.odb``, fills every gap, connects the supplies, and stops unless every site of every row is taken.
 It writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without fill, decap and tap cells, extracts ``final.spef``, and reports timing at both corners.
 It runs in the viewer, offscreen, and saves ``reports/final.png`` without the supply nets and M8 and M9.
 The GDS is streamed by KLayout from the build folder with the platform's layer map, in a technology file whose LEF paths count from that folder, and the kit's cell GDS is merged in with the cells kept as instances.

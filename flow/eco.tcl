@@ -48,13 +48,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-set fill_masters {}
-foreach vt {L SL R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement -prefix FILL_ $fill_masters
 global_connect
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1

@@ -6,7 +6,8 @@ set reports $out/reports
 read_db $out/eco.odb
 set block [ord::get_db_block]
 
-# decap and fill went in ahead of the router, so only gaps that a late repair opened can remain
+# fill goes in after routing, because the router's memory grows with every instance; the fillers carry no
+# shape but the rails, and the decap cells, whose M1 the router would have to avoid, are left out
 set fill_masters {}
 foreach vt {L SL R} {
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

@@ -58,17 +58,6 @@ if {$slack < $::env(ROUTE_SETUP_FLOOR)} {
   error "route: setup slack $slack ps after global route is below $::env(ROUTE_SETUP_FLOOR) ps"
 }
 
-# decap and fill in every gap ahead of the router, so that its wires keep their spacing to the decap's M1;
-# each gap takes the cells of its neighbours' threshold voltage
-set fill_masters {}
-foreach vt {L SL R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement -prefix FILL_ $fill_masters
-global_connect
-
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # the kit has no antenna rules, so this stays a check unless the LEF gains some
