@@ -14,11 +14,12 @@ estimate_parasitics -placement
 repair_design -max_utilization 70
 estimate_parasitics -placement
 repair_timing -setup -max_utilization 70 -repair_tns 0
-repair_timing -hold -hold_margin 10 -max_utilization 70
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  if {![mend_hold 5]} break
-}
+
+# hold is repaired on the global route's parasitics, because the routed clock wires of the tree's long nets
+# came out up to 119 ps slower at FF than their estimate
+source [file dirname [info script]]/routing_layers.tcl
+global_route
+repair_hold_over_route $out/cts_route.spef 10
 
 # hold cells pile up in front of the macro pins, so they may move further than the default 27 um
 if {[catch {detailed_placement -max_displacement {1000 200}} message]} {

@@ -13,15 +13,10 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 free_scan_enable
 
-# hold is mended rather than repaired: repair_timing -hold reroutes the design for every buffer it adds,
-# so each pass reads the misses on the global route, adds the buffers and routes again
 global_route -congestion_report_file $reports/congestion_hold.rpt
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -global_routing
-  if {![mend_hold 5]} break
-  detailed_placement
-  global_route -congestion_report_file $reports/congestion_hold.rpt
-}
+repair_hold_over_route $out/groute_route.spef 5
+detailed_placement
+global_route -congestion_report_file $reports/congestion_hold.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing

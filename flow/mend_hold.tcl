@@ -33,3 +33,18 @@ proc mend_hold {margin} {
   puts "mend_hold: [expr {[llength $misses] / 2}] endpoints within $margin ps, $added buffers"
   return $added
 }
+
+# repair_timing -hold on global-route parasitics reroutes the design for every buffer that it adds, so the
+# route's parasitics are read back over placement estimates instead, and only the nets that repair edits
+# fall back to the estimate
+proc repair_hold_over_route {spef margin} {
+  estimate_parasitics -global_routing -spef_file $spef
+  estimate_parasitics -placement
+  set root [file rootname $spef]
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${root}_$corner.spef
+  }
+  puts "repair_hold_over_route: hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps before repair"
+  repair_timing -hold -hold_margin $margin -max_utilization 75
+  mend_hold [expr {$margin / 2.0}]
+}
