@@ -447,6 +447,15 @@ Clock tree
 Every buffer of the trees is ``BUFx12_ASAP7_75t_L``, and the sinks are clustered.
 Clock wires are estimated with the resistance and capacitance of M5 (``set_wire_rc -clock -layer M5``), because the platform's clock estimate of 51 ohm/um is far above M5's 19, and they are routed on M4 to M7.
 The clock gates (``ICGx2``) are sinks of the ``clk`` tree, and each gated branch gets a tree of its own below its gate.
+``repair_clock_nets -max_wire_length 50`` then splits every net of the tree that spans much more than 50 um.
+On run 06's tree, 164 nets spanned more than 60 um, and the global route made some of them up to 64 ps slower at FF than their estimate, because wire delay grows with the square of length.
+
+The builder balances the gated branches against the free ones only coarsely, and the core registers arrived from 446 to 572 ps at SS (first to 99th percentile).
+The stage therefore balances the tree itself.
+A register that shares its net with other clock cells first gets a ``BUFx12_ASAP7_75t_L`` of its own, so that a delay ahead of one branch reaches no other.
+Each branch is then the subtree below a clock gate, or below a leaf buffer where no gate is above it.
+In rounds, every branch whose mean latency lies more than 8 ps before the 95th percentile of all core registers gets one more ``BUFx2_ASAP7_75t_L`` at its input.
+In run 08 the loop ended after seven rounds with 1,476 of these buffers, and the core registers then arrived from 529 to 591 ps at SS.
 
 The eleven macros' clock pins are taken off ``clk`` while the tree is built, so the builder makes no macro tree of its own, which would clock the macros apart from the registers that feed them.
 After the build each macro gets its own ``BUFx12_ASAP7_75t_L`` beside its clock pin, in the channel that its pins face.
@@ -456,10 +465,12 @@ The choice is refined three times, since the buffer's delay follows its wire, an
 The macros' clock pins then arrive within 20 ps of their launching registers at SS.
 
 Once the tree stands, the stage sets ``::clock_tree_built`` and reads ``func.sdc`` again, so that every port budget counts from the mean arrival of the registers' clock (``at_mean_arrival``).
-``flow/cts_repair.tcl`` then repairs slew and capacitance, setup at SS and hold at both corners, with the macros' typical views read into both.
+``flow/cts_repair.tcl`` then repairs slew, capacitance and setup on placement estimates, with the macros' typical views read into both corners.
+Hold is repaired on the parasitics of a global route, because the clock arrivals of the route differ from the estimate by up to 119 ps at FF.
+``repair_timing -hold`` under a global route reroutes the design for every buffer that it adds, so the route's parasitics are written to SPEF and read back over placement estimates, and repair estimates only the nets that it edits.
 Hold is repaired to 10 ps above the limit, because sign-off extracts its own parasitics.
 The scan enable is left free, as in placement, so the shift paths get their hold repair.
-``repair_timing -hold`` leaves some endpoints (RSZ-0064), mostly scan inputs where a chain steps from a gated branch of the tree to a free one.
+``repair_timing -hold`` leaves some endpoints (RSZ-0064).
 ``flow/mend_hold.tcl`` gives each endpoint still within 5 ps of its hold limit a string of ``BUFx2_ASAP7_75t_R`` in front of its pin, one for each 10 ps of the miss, where the setup slack at that pin is at least four times the added delay.
 A final detailed placement may move a cell up to 1,000 um, because the hold cells gather in front of the macro pins, and with the default reach of 27 um the placement failed (DPL-0036).
 
@@ -467,12 +478,13 @@ Routing
 -------
 
 Global routing is judged before the much longer detailed route starts.
-``make groute`` routes globally, repairs slew, capacitance and setup (``flow/route.tcl``, ``groute_setup.odb``), then mends hold (``flow/groute_hold.tcl``, ``groute.odb``).
+``make groute`` routes globally, repairs slew, capacitance and setup (``flow/route.tcl``, ``groute_setup.odb``), then repairs hold (``flow/groute_hold.tcl``, ``groute.odb``).
 ``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-60 ps by default), because setup gains 20 to 45 ps from global route to extraction on this kit and the ECO stage takes the rest.
 The detailed route runs on 14 threads, pinned, with at most ``ROUTE_ITERATIONS`` iterations (64 by default).
 
-Hold is mended and not repaired after global route, because ``repair_timing -hold`` there reroutes the design for every buffer that it adds, and it had not finished its first iteration after 30 minutes.
-Each pass reads the misses on the global-route parasitics, adds the buffer strings on placement estimates, legalizes and routes globally again.
+Hold is repaired as after the tree, on the route's parasitics read back over placement estimates, to 5 ps above the limit.
+``repair_timing -hold`` directly on the global route had not finished its first iteration after 30 minutes.
+The stage then legalizes and routes globally again.
 
 Signals route on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the supply straps.
 The global router takes half of M2's tracks and 35% of M3's away for pin access and 15% of M4 to M7.
