@@ -1,0 +1,69 @@
+Balanced tree and hold on the global route
+==========================================
+
+The flow was run again from synthesis, with the synthesis that keeps the RTL's register names, the tree that splits long nets and balances its branches, and hold repaired on the global route's parasitics (run 07 gives the causes).
+The RTL is that of the freeze (408d893), and the flow is at commit 0a23dbe.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 104,004 cells and 27,100 um2 (104,114 and 27,129 before), and the outline of the freeze still holds the design at 48.5% with the scan flops.
+Global placement took 28 minutes.
+After detailed placement setup stood at -2.7 ps on one endpoint, against -1.6 ps in run 04.
+The stitch made 17 chains, sixteen of 1,081 or 1,082 flops on ``clk`` and one of 268 on ``pclk``, and the floorplan check found all of them.
+
+Clock tree
+----------
+
+``repair_clock_nets`` split 116 long nets, 64 nets were split between registers and other clock cells, and the balancing loop added 1,476 delay buffers in seven rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core register latency at SS
+     - Run 08 without balancing
+     - Run 08
+   * - 1st percentile
+     - 446 ps
+     - 529 ps
+   * - median
+     - 508 ps
+     - 561 ps
+   * - 99th percentile
+     - 572 ps
+     - 591 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Before repair
+     - Run 06
+     - Run 08
+   * - setup WNS / TNS
+     - -168.2 ps / -19.1 ns
+     - -151.4 ps / -11.3 ns
+   * - hold WNS / TNS (both corners)
+     - -104.9 ps / -95.0 ns
+     - -77.4 ps / -116.4 ns
+
+Repair after the tree
+---------------------
+
+Slew, capacitance and setup were repaired on placement estimates, then hold on the parasitics of a global route read back over the estimates.
+
+.. code-block:: text
+
+   repair_hold_over_route: hold -222.2694259756627 ps before repair
+   [INFO RSZ-0046] Found 12125 endpoints with hold violations.
+       final |       0 |   14942 |            0 |    +3.6% | -195.656 | -73316.031 | u_qr_engine/chain_factor[359]_reg/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   mend_hold: 3920 endpoints within 5.0 ps, 10215 buffers
+
+On the route, hold stood at -222 ps on 12,125 endpoints, worse than the tree's estimate had shown (-77 ps), although the balancing had brought the core registers within 62 ps of each other on that estimate.
+The global route lengthens some clock nets far beyond their estimate.
+One example from run 07's route: ``delaynet_15_clk`` has a bounding box of 53 um and ten pins, yet at FF the clock took 102 ps from the output of its driver to the output of the next buffer, most of it in the wire.
+Balancing on the estimate therefore does not carry over to the route, and hold repair then has to cover the skew of the route with data-path buffers: 25,157 in all, which cost setup.
+After the stage setup stood at -120.4 ps (TNS -4.13 ns) on placement estimates, against -11.4 ps in run 06, and the design area grew to 31,713 um2 (53%).
+The stage took 25 minutes.
+
+The tree must therefore be balanced on the route's own parasitics, and the route should not detour clock nets.

@@ -8,18 +8,22 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 
 ## Targets and results
 
-Placement figures are from run 04 at commit 20f500a, back-end figures from run 06 on the flow of commit 9c23f06, and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
+Synthesis, placement and clock-tree figures are from run 08 on the flow of commit 0a23dbe, global-route figures from run 06 on the flow of commit 9c23f06 (the earlier synthesis), and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
+The picture is still that of run 04.
 The picture is a unit map of the placed design: rotator orange, boundary unit red, the rest of the QR engine yellow, estimate ingress green, back-substitution purple, apply lanes blue, sample ingress and egress teal, crossing-bus stages light grey at the west and east edges, macros dark.
 Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, on estimated or global-route parasitics, because the design is not yet routed in detail.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | core clock | 983.04 MHz (1017.2 ps) | not signed off: the design is not routed in detail | |
-| setup after the clock tree and repair | 0 | -11.4 ps, TNS -0.12 ns (estimated wires) | run 06 |
+| setup after detailed placement | 0 | -2.7 ps on one endpoint | run 08 |
+| clock-tree latency of the core registers at SS | balanced | 529 to 591 ps (1st to 99th percentile) on estimated wires, 569 to 768 ps by branch on the global route | run 08 |
+| hold after the clock tree, on the global route | 0 | -222 ps on 12,125 endpoints before repair; 25,157 hold buffers left -196 ps | run 08 |
+| setup after the clock tree and repair | 0 | -120.4 ps, TNS -4.13 ns (estimated wires, after the hold buffers) | run 08 |
 | setup after global route and repair | 0 | -21.3 ps, TNS -0.11 ns, 12 endpoints | run 06 |
-| hold after the clock tree and repair | 0 | +2.3 ps at FF (estimated wires), 1,461 hold buffers | run 06 |
 | hold after global route | 0 | -105 ps before mending; 11,772 buffers on 3,279 endpoints, then 4,194 on the 1,693 still short | run 06 |
 | global-route overflow | 0 | 0 | run 06 |
+| detailed route | no violation | 39,555 violations after the first of up to 64 iterations, at 46 GB; stopped | run 07 |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
 | estimate rate in block order | at most 897 cycles an estimate | 260 cycles | bench `+test=estimates` |
@@ -28,11 +32,11 @@ Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, on estimated or glo
 | SLVT share | at most 25% of cells | 45 of 103,188 cells on the stitched design | run 06 |
 | static IR at 1.25 times power-virus power | at most 3% a rail | not measured on a routed design; 7.6% VDD and 7.2% VSS estimated on the placed design with static activity | run 04 |
 | clock-buffer drop at that load | at most 2% | not measured yet | |
-| synthesized cells | planned 49,000 | 104,114; the specification's plan is corrected | run 04 |
+| synthesized cells | planned 49,000 | 104,004; the specification's plan is corrected | run 08 |
 | bench against the model | every run | 11 of 11 pass | `signoff` function checks |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff` function checks |
 | coverage | 90% lines and branches | 98.6% lines, 96.9% branches | `signoff` function checks |
-| crossings, structure, equivalence | every check | pass on the stitched design; `rtl` fails there (see Status) | `signoff --only` on the stitched design |
+| crossings, structure, equivalence, RTL match | every check | pass on the stitched design | `signoff --only` on run 08's stitched design |
 
 ## Status
 
@@ -45,21 +49,22 @@ Closed:
 - the self-checking top-level bench, whose eleven runs pass on the RTL and on the synthesized netlist (gate-level, from three random starts and all ones);
 - mutants (27 of 30 and 19 of 20) and coverage (98.6% of lines, 96.9% of branches) above their bars, both BIST faults caught, and coverage in CI;
 - the constraints of both modes, held by `signoff --early` to the specification's limits;
-- the flow through global routing without overflow: scan stitching into 17 chains with port buffers and gated `scan_out`, the clock tree with each macro clocked by its own buffer at the latency of the registers that launch into it, and repair;
+- synthesis that keeps every register's RTL name, so that signoff's `rtl` check passes on the stitched design, as do `equiv`, `structure` and `crossings`;
+- the flow through the clock tree: scan stitching into 17 chains with port buffers and gated `scan_out`, checked on the stitched design, and a clock tree whose long nets are split and whose early branches are delayed until they match the late ones on estimated wires, with each macro clocked by its own buffer at the latency of the registers that launch into it;
+- stages judged by the content of their committed inputs, not by the dates of a checkout;
 - the sign-off configuration for the whole run (scan as inserted, every crossing listed, the structure allowances, IR fed at the bump pads) and `make signoff`;
 - the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; the first three pass on the stitched design.
 
 Open:
-- detailed routing, finish, the GDS, the views and the full sign-off verdict: the stages are in place (`make route finish gds views signoff`), but this pass stopped after global route, and `runs/signoff.csv` is not recorded yet;
-- signoff's `rtl` check fails on the stitched design: 1,209 registers differ from the RTL, 281 are unmatched and 148 undecided, mostly carry-save product registers, while `equiv` proves the stitched netlist equal to the synthesized one;
-- hold after global route: mending added 11,772 buffers and then 4,194 more without converging, because the global route's clock wires are slower than the clock tree's estimate at some leaves and chains step between gated and free branches; the cause must be removed before the detailed route, and the ECO stage (`flow/eco.tcl`) for the routed database is written and not yet run;
+- hold: on the global route the branches of the balanced tree arrive from 569 to 768 ps at SS, where the estimate had them from 544 to 606 ps, so a tree balanced on the estimate is not balanced on the route, and repairing the resulting skew with data-path buffers (25,157 in run 08) costs about 110 ps of setup; the tree must be balanced on the route's own parasitics, and the cause of the late branches found;
+- detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict: the stages are in place (`make route eco finish gds views signoff`), but no design has been routed in detail yet, and `runs/signoff.csv` is not recorded; a trial on run 06's global route left 39,555 violations after its first iteration, held 46 GB with the rows filled beforehand, and was stopped; the rows are now filled after routing;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI takes about 45 minutes against the aim of 20, most of it in timing-driven global placement;
+- CI takes about 40 minutes against the aim of 20, most of it in timing-driven global placement;
 
-The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,114.
+The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,004.
 
 ## Tests
 
@@ -68,7 +73,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
-It took about 45 minutes on 15 cores in a fresh clone, most of it in timing-driven global placement.
+It took 38 minutes in a fresh clone with an empty `HOME` at commit 62242d4, most of it in timing-driven global placement.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
 `make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
