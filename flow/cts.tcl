@@ -1,5 +1,6 @@
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/balance_tree.tcl
 
 set out $::env(OUT)
 read_db $out/stitched.odb
@@ -29,114 +30,11 @@ write_db $out/tree.odb
 
 # the builder balances gated branches against free ones only coarsely: the core registers arrived from
 # 446 to 572 ps at SS. Each branch that arrives early gets a string of small buffers at its input, ahead of
-# its clock gate, or of its leaf buffer where no gate is above it, until it comes within reach of the
-# latest branches
-proc branch_input {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  set leaf_input {}
-  while {1} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq {}} {
-      return $leaf_input
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst findITerm CLK]
-    }
-    if {![string match BUF* $master]} {
-      return $leaf_input
-    }
-    set input [$inst findITerm A]
-    if {$leaf_input eq {}} {
-      set leaf_input $input
-    }
-    set net [$input getNet]
-  }
-}
-
-proc branch_latencies {branches} {
-  set means {}
-  dict for {key flops} $branches {
-    set sum 0.0
-    foreach flop $flops {
-      set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
-    }
-    dict set means $key [expr {$sum / [llength $flops]}]
-  }
-  return $means
-}
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# registers that share a net with other clock cells get a buffer of their own first, so that a delay
-# ahead of them reaches no other branch
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set flops {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match SDF* $master]} {
-      lappend flops [[$iterm getInst] getName]/CLK
-    } elseif {[string match BUF* $master] || [string match ICG* $master]} {
-      incr others
-    }
-  }
-  if {![llength $flops] || !$others} continue
-  set first [sta::sta_to_db_pin [get_pins [lindex $flops 0]]]
-  lassign [[$first getInst] getLocation] x y
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $flops \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name "clksplit_$split" -net_name "clksplit_net_$split"
-  [$first getNet] setSigType CLOCK
-  incr split
-}
-puts "cts: $split nets split between registers and other clock cells"
-
+# its clock gate, or of its leaf buffer where no gate is above it
+puts "cts: [split_register_nets] nets split between registers and other clock cells"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set branches {}
-set latencies {}
-foreach cell [all_registers -clock [get_clocks clk] -cells] {
-  set flop [sta::sta_to_db_inst $cell]
-  if {![string match SDF* [[$flop getMaster] getName]]} continue
-  set input [branch_input $flop]
-  if {$input eq {}} continue
-  dict lappend branches [[$input getInst] getName]/[[$input getMTerm] getName] $flop
-  lappend latencies [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
-}
-set latencies [lsort -real $latencies]
-set target [lindex $latencies [expr {int(0.95 * [llength $latencies])}]]
-set tolerance 8.0
-set added 0
-for {set round 0} {$round < 10} {incr round} {
-  set early 0
-  dict for {key mean} [branch_latencies $branches] {
-    if {$mean > $target - $tolerance} continue
-    incr early
-    set pin [get_pins $key]
-    set db_pin [sta::sta_to_db_pin $pin]
-    lassign [[$db_pin getInst] getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $key] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name "clkdelay_$added" -net_name "clkdelay_net_$added"
-    [$db_pin getNet] setSigType CLOCK
-    incr added
-  }
-  puts [format "cts: round %d, %d of %d branches more than %.0f ps before %.1f ps" $round $early [dict size $branches] $tolerance $target]
-  if {!$early} break
-  estimate_parasitics -placement
-}
-puts "cts: $added delay buffers ahead of early branches"
+puts "cts: [balance_branches [clock_branches] 8.0 {estimate_parasitics -placement} clkdelay] delay buffers ahead of early branches"
 
 # each macro takes the clock from the nearest leaf of the register tree below its old net
 proc leaf_nets {net} {

@@ -67,3 +67,45 @@ After the stage setup stood at -120.4 ps (TNS -4.13 ns) on placement estimates, 
 The stage took 25 minutes.
 
 The tree must therefore be balanced on the route's own parasitics, and the route should not detour clock nets.
+
+Global route
+------------
+
+The global route of the stage, with the 25,157 hold buffers in, was still removing overflow after 47 minutes of extra iterations, and it was stopped there.
+The run ends at the repaired tree, and no design went on to the detailed route.
+
+Two trials on the tree of this run (``cts.odb``, after setup repair) looked for a tree that stays balanced on the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch latency of the core registers at SS
+     - min
+     - median
+     - max
+   * - tree's estimate
+     - 544 ps
+     - 559 ps
+     - 606 ps
+   * - global route, clocks on M4 to M7
+     - 569 ps
+     - 598 ps
+     - 768 ps
+   * - global route, clocks on M2 to M7
+     - 575 ps
+     - 594 ps
+     - 778 ps
+   * - balanced again on the first route (1,208 buffers), then routed again
+     - 626 ps
+     - 675 ps
+     - 818 ps
+
+Letting the clocks use M2 and M3 as well changed nothing, so the layer range is not what makes the late branches.
+Balancing on one route does not hold on the next, since the new buffers change the routes of the clock nets, and hold on the second route was -270 ps (TNS -205 ns), against -223 ps (TNS -183 ns) before.
+The late branches must be understood on the route itself before the tree is balanced again.
+
+A route of the tree of this run, compared net by net with the estimate, shows where the delay is added.
+Of its 4,215 clock nets, 76 gained more than 20 ps of wire delay at SS, and 9 more than 50 ps, at most 88 ps.
+Nearly all of them are the first nets below clock gates of the QR engine and back-substitution, whose drivers stand within a few microns of each other near (150, 145): 33 of the 159 clock gates sit in one 20 by 20 um tile there, next to the registers they clock.
+Each of these nets spans about 50 um from the same corner, so the clock nets crowd M4 and M5 there, and the route detours them.
+The next run should spread that corner's clock load (the gates' subtrees started from their registers' centroids, or more routing resource kept for clocks there), judged at global route, before the tree is balanced on the route's parasitics.
