@@ -67,3 +67,21 @@ Runs
      - 0
      - not routed
      - 17,799 before the hold buffers of global route
+   * - 07 routed trial, on run 06's global route
+     - 20f500a, back end da5dc76
+     - detailed route, first iteration; stopped
+     - -21.3 at global route
+     - -0.11
+     - -105 at global route
+     - 0
+     - 39,555 after the first iteration
+     - 17,799
+   * - 08 names kept in synthesis, balanced tree
+     - 0a23dbe
+     - global route after the tree's repair; stopped
+     - -120.4 on estimates
+     - -4.13
+     - -222 on the route before repair
+     - not removed after 47 min
+     - not routed
+     - 18,466 after the hold buffers
