@@ -487,8 +487,10 @@ Hold is repaired as after the tree, on the route's parasitics read back over pla
 The stage then legalizes and routes globally again.
 
 Signals route on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the supply straps.
-The global router takes half of M2's tracks and 35% of M3's away for pin access and 15% of M4 to M7.
-A trial route of the stitched design before the tree, with these settings, ended without overflow after ten extra iterations, with the usage below.
+The global router takes half of M2's tracks and 35% of M3's away for pin access, and none of M4 to M7.
+A reserve of 15% there made the route detour the clock nets that crowd below the QR engine's clock gates, 33 of which stand in one 20 um tile, and 76 clock nets came out more than 20 ps slower at SS than their estimate, at most 88 ps.
+Without the reserve, 6 nets did, at most 34 ps (run 08).
+A trial route of the stitched design before the tree, with the reserve of 15%, ended without overflow after ten extra iterations, with the usage below.
 
 .. list-table::
    :header-rows: 1

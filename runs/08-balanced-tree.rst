@@ -108,4 +108,27 @@ A route of the tree of this run, compared net by net with the estimate, shows wh
 Of its 4,215 clock nets, 76 gained more than 20 ps of wire delay at SS, and 9 more than 50 ps, at most 88 ps.
 Nearly all of them are the first nets below clock gates of the QR engine and back-substitution, whose drivers stand within a few microns of each other near (150, 145): 33 of the 159 clock gates sit in one 20 by 20 um tile there, next to the registers they clock.
 Each of these nets spans about 50 um from the same corner, so the clock nets crowd M4 and M5 there, and the route detours them.
-The next run should spread that corner's clock load (the gates' subtrees started from their registers' centroids, or more routing resource kept for clocks there), judged at global route, before the tree is balanced on the route's parasitics.
+The global router had kept 15% of the tracks of M4 to M7 in reserve.
+Routed again without that reserve, the same tree showed the figures below, and the reserve is now taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of run 08's tree
+     - M4 to M7 reserve 15%
+     - no reserve
+   * - clock nets more than 20 ps slower than estimated at SS
+     - 76
+     - 6
+   * - largest increase of a clock net's wire delay at SS
+     - 87.8 ps
+     - 34.4 ps
+   * - core register latency at SS, 99th percentile
+     - 716 ps
+     - 636 ps
+   * - core register latency at SS, largest
+     - 854 ps
+     - 688 ps
+
+Overflow, congestion and timing of the route without the reserve were not judged in this run.
+The next run repairs the tree and routes it with this setting, judged at global route, before the tree is balanced on the route's parasitics.
