@@ -56,7 +56,7 @@ Closed:
 - the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; the first three pass on the stitched design.
 
 Open:
-- hold: on the global route the branches of the balanced tree arrive from 569 to 768 ps at SS, where the estimate had them from 544 to 606 ps, so a tree balanced on the estimate is not balanced on the route, and repairing the resulting skew with data-path buffers (25,157 in run 08) costs about 110 ps of setup and leaves a global route that did not converge; the late branches come from clock nets crowded near the QR engine's clock gates, 33 of which stand in one 20 um tile, so that corner's clock load must be spread before the tree is balanced on the route's own parasitics;
+- hold: on the global route the branches of the balanced tree arrive from 569 to 768 ps at SS, where the estimate had them from 544 to 606 ps, so a tree balanced on the estimate is not balanced on the route, and repairing the resulting skew with data-path buffers (25,157 in run 08) costs about 110 ps of setup and leaves a global route that did not converge; the late branches came from clock nets crowded near the QR engine's clock gates (33 of them in one 20 um tile), which the global route detoured because it kept 15% of M4 to M7 in reserve; without the reserve the largest added wire delay fell from 88 to 34 ps, and the next run must show at global route that the tree then stays balanced;
 - detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict: the stages are in place (`make route eco finish gds views signoff`), but no design has been routed in detail yet, and `runs/signoff.csv` is not recorded; a trial on run 06's global route left 39,555 violations after its first iteration, held 46 GB with the rows filled beforehand, and was stopped; the rows are now filled after routing;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
