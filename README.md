@@ -9,8 +9,7 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 ## Targets and results
 
 Synthesis, placement and clock-tree figures are from run 08 on the flow of commit 0a23dbe, global-route figures from run 06 on the flow of commit 9c23f06 (the earlier synthesis), and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
-The picture is still that of run 04.
-The picture is a unit map of the placed design: rotator orange, boundary unit red, the rest of the QR engine yellow, estimate ingress green, back-substitution purple, apply lanes blue, sample ingress and egress teal, crossing-bus stages light grey at the west and east edges, macros dark.
+The picture is a unit map of run 04's placed design: rotator orange, boundary unit red, the rest of the QR engine yellow, estimate ingress green, back-substitution purple, apply lanes blue, sample ingress and egress teal, crossing-bus stages light grey at the west and east edges, macros dark.
 Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, on estimated or global-route parasitics, because the design is not yet routed in detail.
 
 | Target | Limit | Result | Run |
@@ -56,13 +55,19 @@ Closed:
 - the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; the first three pass on the stitched design.
 
 Open:
-- hold: on the global route the branches of the balanced tree arrive from 569 to 768 ps at SS, where the estimate had them from 544 to 606 ps, so a tree balanced on the estimate is not balanced on the route, and repairing the resulting skew with data-path buffers (25,157 in run 08) costs about 110 ps of setup and leaves a global route that did not converge; the late branches came from clock nets crowded near the QR engine's clock gates (33 of them in one 20 um tile), which the global route detoured because it kept 15% of M4 to M7 in reserve; without the reserve the largest added wire delay fell from 88 to 34 ps, and the next run must show at global route that the tree then stays balanced;
-- detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict: the stages are in place (`make route eco finish gds views signoff`), but no design has been routed in detail yet, and `runs/signoff.csv` is not recorded; a trial on run 06's global route left 39,555 violations after its first iteration, held 46 GB with the rows filled beforehand, and was stopped; the rows are now filled after routing;
+- hold and the clock tree on the global route:
+  - the branches of the balanced tree arrive from 569 to 768 ps at SS on the route, against 544 to 606 ps on the estimate, so a tree balanced on the estimate is not balanced on the route;
+  - repairing that skew with data-path buffers (25,157 in run 08) cost about 110 ps of setup, and the global route that followed did not converge;
+  - the late branches came from clock nets crowded near the QR engine's clock gates (33 of them in one 20 um tile), which the route detoured because it kept 15% of M4 to M7 in reserve, and without the reserve the largest added wire delay fell from 88 to 34 ps;
+  - the next run must show at global route that the tree then stays balanced;
+- detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict:
+  - the stages are in place (`make route eco finish gds views signoff`), but no design has been routed in detail yet, and `runs/signoff.csv` is not recorded;
+  - a trial on run 06's global route left 39,555 violations after its first iteration, held 46 GB with the rows filled beforehand, and was stopped, and the rows are now filled after routing;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI takes about 40 minutes against the aim of 20, most of it in timing-driven global placement;
+- CI takes about 40 minutes against the aim of 20, most of it in timing-driven global placement.
 
 The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,004.
 
