@@ -131,4 +131,6 @@ Routed again without that reserve, the same tree showed the figures below, and t
      - 688 ps
 
 Overflow, congestion and timing of the route without the reserve were not judged in this run.
+The repair stage, started again on this setting, read hold on its own global route at -79.9 ps before repair, against -222.3 ps with the reserve, still with 11,980 endpoints inside the 10 ps margin.
+Its result is left to the next run's record.
 The next run repairs the tree and routes it with this setting, judged at global route, before the tree is balanced on the route's parasitics.

@@ -59,7 +59,7 @@ Open:
   - the branches of the balanced tree arrive from 569 to 768 ps at SS on the route, against 544 to 606 ps on the estimate, so a tree balanced on the estimate is not balanced on the route;
   - repairing that skew with data-path buffers (25,157 in run 08) cost about 110 ps of setup, and the global route that followed did not converge;
   - the late branches came from clock nets crowded near the QR engine's clock gates (33 of them in one 20 um tile), which the route detoured because it kept 15% of M4 to M7 in reserve, and without the reserve the largest added wire delay fell from 88 to 34 ps;
-  - the next run must show at global route that the tree then stays balanced;
+  - on a route without the reserve, hold before repair read -80 ps instead of -222 ps, and the next run must show at global route that the tree then stays balanced;
 - detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict:
   - the stages are in place (`make route eco finish gds views signoff`), but no design has been routed in detail yet, and `runs/signoff.csv` is not recorded;
   - a trial on run 06's global route left 39,555 violations after its first iteration, held 46 GB with the rows filled beforehand, and was stopped, and the rows are now filled after routing;
@@ -78,7 +78,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
-It took 38 minutes in a fresh clone with an empty `HOME` at commit 62242d4, most of it in timing-driven global placement.
+It took 36 minutes in a fresh clone with an empty `HOME` at commit 9b5b6b0, most of it in timing-driven global placement.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
 `make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
