@@ -391,24 +391,27 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
    * - Chains
      - Clock
      - Flops a chain, current netlist
-   * - 0, 2, 4, 6, 9, 11, 13
+   * - 0, 2, 5, 8, 10, 13
      - ``clk``
-     - 1,085
-   * - 1, 3, 5, 7, 8, 10, 12, 14, 15
+     - 1,081
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
      - ``clk``
-     - 1,086
+     - 1,082
    * - 16
      - ``pclk``
      - 268
 
-The 17,369 ``clk`` flops are sorted from west to east and cut into sixteen strips of equal count, chain 0 in the west, and the rounding gives some strips one flop more.
-A chain runs south through the west half of its strip and back north through the east half, so both of its ends lie near the north edge, where the scan ports are.
-Each half is walked in bands of 2.16 um (eight rows), and the direction along a band alternates.
+The 17,306 ``clk`` flops are sorted from west to east and cut into sixteen strips of equal count, chain 0 in the west, and the rounding gives some strips one flop more.
+Within a strip the flops are taken one clock net at a time: all the flops behind one clock gate, or all those on the free clock, follow each other in the chain.
+A step of a chain from one clock net to another meets the skew between the two branches of the tree, and with no logic between ``QN`` and ``SI`` nearly any skew misses hold.
+On run 09's balanced tree, with placement estimates, 4,723 scan inputs missed hold where the chain stepped between clock nets and 95 where it did not; with the chains ordered by clock net, hold repair after the tree met 4,879 endpoints in place of 11,980 (run 10).
+A chain runs south through the west half of its strip and back north through the east half, so both of its ends lie near the north edge, where the scan ports are: the clock nets whose flops lie, on average, west of the strip's middle are taken from north to south, the others from south to north.
+Each net's flops are walked in bands of 2.16 um (eight rows), and the direction along a band alternates.
 The ``pclk`` chain is ordered the same way over all of its flops.
-At the current netlist the chains take 30.8 mm of wire by Manhattan distance, under 4% of the placed design's 788 mm.
+The stitch prints each chain's length and its number of steps between clock nets: in run 10 the chains take 82 mm of wire by Manhattan distance (28 mm when they were ordered by place alone), with 826 steps between clock nets over all sixteen ``clk`` chains.
 
 A flop passes the complement of its scan input to the next, because ``SDFH`` has only ``QN``.
-A chain of odd length (the chains of 1,085 flops) therefore returns the complement of the pattern shifted in, and the others return it unchanged.
+A chain of odd length (the chains of 1,081 flops) therefore returns the complement of the pattern shifted in, and the others return it unchanged.
 A synchronizer's first stage (an instance named ``*stage1*``) never ends a chain, because in operation it must feed its second stage alone.
 Where the order would end on one, it is swapped with the flop before it.
 

@@ -15,7 +15,8 @@ proc scan_flops {clock} {
     set inst [sta::sta_to_db_inst $cell]
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] $inst]
+    set domain [[[$inst findITerm CLK] getNet] getName]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] $inst $domain]
   }
   return $points
 }
@@ -45,10 +46,37 @@ proc walk {points direction} {
   return $order
 }
 
+# A step of the chain from one branch of the clock tree to another meets the skew between them: on run 09's
+# balanced tree, with placement estimates, 4,723 scan inputs missed hold where the step crossed between
+# clock nets, and 95 where it did not. So
+# the flops are taken one clock net (the clock gate's output or the free clock) at a time. The nets run south
+# down the west half of the chain and back north up the east half, by their centres, so both ends lie near
+# the north edge; each net's flops are walked in bands of eight rows whose direction alternates
 proc order_chain {points} {
-  set points [lsort -real -index 0 $points]
-  set half [expr {[llength $points] / 2}]
-  set order [concat [walk [lrange $points 0 [expr {$half - 1}]] south] [walk [lrange $points $half end] north]]
+  set groups {}
+  foreach point $points {
+    dict lappend groups [lindex $point 3] $point
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  dict for {domain members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
+    if {$x < $middle} {
+      lappend west [list $y $members]
+    } else {
+      lappend east [list $y $members]
+    }
+  }
+  set order {}
+  foreach group [lsort -real -decreasing -index 0 $west] {
+    lappend order {*}[walk [lindex $group 1] south]
+  }
+  foreach group [lsort -real -increasing -index 0 $east] {
+    lappend order {*}[walk [lindex $group 1] north]
+  }
 
   # a synchronizer's first stage must feed only its second stage in operation, so it never drives scan_out
   set last [expr {[llength $order] - 1}]
@@ -250,7 +278,16 @@ foreach chain $chains {
     set length [expr {$length + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
     set previous $here
   }
-  puts [format "stitch: chain %2d, %4d flops, %.0f um" $index [llength $chain] [expr {$length / $dbu}]]
+  set changes 0
+  set domain {}
+  foreach inst $chain {
+    set here [[[$inst findITerm CLK] getNet] getName]
+    if {$domain ne {} && $here ne $domain} {
+      incr changes
+    }
+    set domain $here
+  }
+  puts [format "stitch: chain %2d, %4d flops, %.0f um, %d steps between clock nets" $index [llength $chain] [expr {$length / $dbu}] $changes]
   incr index
 }
 
