@@ -481,13 +481,15 @@ Routing
 -------
 
 Global routing is judged before the much longer detailed route starts.
-``make groute`` routes globally, repairs slew, capacitance and setup (``flow/route.tcl``, ``groute_setup.odb``), then repairs hold (``flow/groute_hold.tcl``, ``groute.odb``).
+``make groute`` (``flow/route.tcl``, ``groute.odb``) routes globally, repairs slew, capacitance and setup, then repairs hold, and after each repair legalizes and mends the route only where a net changed (incremental global route).
 ``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-60 ps by default), because setup gains 20 to 45 ps from global route to extraction on this kit and the ECO stage takes the rest.
 The detailed route runs on 14 threads, pinned, with at most ``ROUTE_ITERATIONS`` iterations (64 by default).
 
 Hold is repaired as after the tree, on the route's parasitics read back over placement estimates, to 5 ps above the limit.
 ``repair_timing -hold`` directly on the global route had not finished its first iteration after 30 minutes.
-The stage then legalizes and routes globally again.
+The route is not laid again from scratch after the repair: in run 09 a fresh global route after hold repair detoured some clock nets differently and took hold from +5 ps back to -72 ps.
+Legalization after each repair may move a cell up to 1,000 sites and 200 rows, because the hold cells in front of the macro data pins crowd there and the default limit left some unplaced (DPL-0036, run 10).
+A last slew and capacitance repair mends the strings of hold cells.
 
 Signals route on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the supply straps.
 The global router takes half of M2's tracks and 35% of M3's away for pin access, and none of M4 to M7.
@@ -559,8 +561,8 @@ The kit has no layout of the fakeram macros, so their cells stay empty in the GD
      - ``flow/cts_repair.tcl``, ``flow/mend_hold.tcl``
      - ``cts_repaired.odb``
    * - ``groute``
-     - ``flow/route.tcl``, ``flow/groute_hold.tcl``
-     - ``groute_setup.odb``, ``groute.odb``
+     - ``flow/route.tcl``, ``flow/mend_hold.tcl``
+     - ``groute.odb``
    * - ``route``
      - ``flow/route.tcl``
      - ``routed.odb``, ``routed.spef``

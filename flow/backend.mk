@@ -31,15 +31,13 @@ $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl flow/balance_tree.tcl $(COR
 $(BUILD)/cts_repaired.odb: $(BUILD)/cts.odb flow/cts_repair.tcl flow/mend_hold.tcl $(CORNER_KIT)
 	$(call STAGE,cts_repair,flow/cts_repair.tcl)
 
-$(BUILD)/groute_setup.odb: $(BUILD)/cts_repaired.odb flow/route.tcl flow/routing_layers.tcl $(CORNER_KIT)
+# setup and hold are repaired on the global route, whose guides the detailed route then follows
+$(BUILD)/groute.odb: $(BUILD)/cts_repaired.odb flow/route.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	env ROUTE_STEP=global $(call STAGE,groute,flow/route.tcl)
-
-$(BUILD)/groute.odb: $(BUILD)/groute_setup.odb flow/groute_hold.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
-	$(call STAGE,groute_hold,flow/groute_hold.tcl)
 
 # detailed routing has the machine to itself, and its result depends on the thread count, so that is pinned
 $(BUILD)/routed.odb: private OPENROAD := openroad -no_init -exit -threads 14
-$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/routing_layers.tcl $(CORNER_KIT)
+$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	env ROUTE_STEP=detail $(call STAGE,route,flow/route.tcl)
 
 # the last setup and hold misses are repaired on the extracted routed design

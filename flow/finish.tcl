@@ -40,13 +40,16 @@ foreach net {VDD VSS} {
 # database and DEF before any extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def
+# the netlist leaves out the cells without a function; they have no Liberty view, so they are found in the LEF
 set physical {}
-foreach pattern {FILLER* DECAP* TAPCELL*} {
-  foreach master [get_lib_cells */$pattern] {
-    lappend physical [get_name $master]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
   }
 }
-write_verilog -remove_cells [lsort -unique $physical] $out/final.v
+write_verilog -remove_cells $physical $out/final.v
 
 read_constraints $sdc_file
 set_parasitics

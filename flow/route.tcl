@@ -1,5 +1,6 @@
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/mend_hold.tcl
 
 set out $::env(OUT)
 set reports $out/reports
@@ -31,22 +32,42 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_routing "global route"
 
+  # the hold cells in front of the macro pins may move further than the default 27 um, as after the tree
   repair_design -max_utilization 75
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -max_utilization 75 -repair_tns 0
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
-
-  check_placement -verbose
   estimate_parasitics -global_routing
   report_routing "global route after setup repair"
 
-  write_db $out/groute_setup.odb
+  # Hold is repaired on this route, and the route is then only mended where the repair changed a net. Each
+  # fresh global route detours some clock nets differently: in run 09 a new route after hold repair on the
+  # last one brought hold from +5 ps back to -72 ps. The detailed route follows this route's guides
+  global_route -start_incremental
+  repair_hold_over_route $out/groute_route.spef 5
+  detailed_placement -max_displacement {1000 200}
+  global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+
+  # the strings of hold cells can leave a slew to mend
+  estimate_parasitics -global_routing
+  repair_design -max_utilization 75
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 200}
+  global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
+
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_routing "global route after repair"
+  set file [open $reports/groute_setup.txt w]
+  puts $file [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  close $file
+  write_db $out/groute.odb
   exit
 }
 
