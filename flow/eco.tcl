@@ -50,7 +50,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 
 global_connect
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }

@@ -54,9 +54,13 @@ if {$step eq "global"} {
   detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 
-  # the strings of hold cells can leave a slew to mend
+  # The strings of hold cells can leave a slew to mend. Legalization puts some hold cells in front of a
+  # macro's pins on the far side of the macro, where the near side is full (run 10: -209 ps at
+  # u_cstore1's wd_in pins, from -34 ps before hold repair), so setup is repaired once more, by sizing
+  # and new buffers only, since removing buffers would take the hold cells out again
   estimate_parasitics -global_routing
   repair_design -max_utilization 75
+  repair_timing -setup -max_utilization 75 -repair_tns 0 -skip_buffer_removal
   global_route -start_incremental
   detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
