@@ -408,7 +408,7 @@ On run 09's balanced tree, with placement estimates, 4,723 scan inputs missed ho
 A chain runs south through the west half of its strip and back north through the east half, so both of its ends lie near the north edge, where the scan ports are: the clock nets whose flops lie, on average, west of the strip's middle are taken from north to south, the others from south to north.
 Each net's flops are walked in bands of 2.16 um (eight rows), and the direction along a band alternates.
 The ``pclk`` chain is ordered the same way over all of its flops.
-The stitch prints each chain's length and its number of steps between clock nets: in run 10 the chains take 82 mm of wire by Manhattan distance (28 mm when they were ordered by place alone), with 826 steps between clock nets over all sixteen ``clk`` chains.
+The stitch prints each chain's length and its number of steps between clock nets: in run 10 the chains take 81 mm of wire by Manhattan distance (28 mm when they were ordered by place alone), with 826 steps between clock nets over all sixteen ``clk`` chains.
 
 A flop passes the complement of its scan input to the next, because ``SDFH`` has only ``QN``.
 A chain of odd length (the chains of 1,081 flops) therefore returns the complement of the pattern shifted in, and the others return it unchanged.

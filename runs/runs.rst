@@ -85,3 +85,21 @@ Runs
      - not removed after 47 min
      - not routed
      - 18,466 after the hold buffers
+   * - 09 no route reserve on M4 to M7
+     - c757ed7
+     - global route with hold repair
+     - -71.4 on the fresh route after hold repair
+     - -0.15 before hold repair
+     - -72.3 on the fresh route after hold repair
+     - 0
+     - not routed
+     - 31,790 with the macros
+   * - 10 chains by clock net, hold repaired on the final global route
+     - adea667
+     - detailed route, three iterations
+     - -275.1 extracted
+     - -3.41
+     - -11.9 extracted
+     - 0
+     - 3,186 router violations
+     - 30,866 with the macros

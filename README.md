@@ -8,21 +8,21 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 
 ## Targets and results
 
-Synthesis, placement and clock-tree figures are from run 08 on the flow of commit 0a23dbe, global-route figures from run 06 on the flow of commit 9c23f06 (the earlier synthesis), and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
+Synthesis and placement figures are from run 08 on the flow of commit 0a23dbe, clock-tree, global-route and detailed-route figures from run 10 on the flow of commit adea667, and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
 The picture is a unit map of run 04's placed design: rotator orange, boundary unit red, the rest of the QR engine yellow, estimate ingress green, back-substitution purple, apply lanes blue, sample ingress and egress teal, crossing-bus stages light grey at the west and east edges, macros dark.
-Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, on estimated or global-route parasitics, because the design is not yet routed in detail.
+Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, from the flow's own timing (OpenSTA), because no sign-off verdict has been reached yet.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.2 ps) | not signed off: the design is not routed in detail | |
+| core clock | 983.04 MHz (1017.2 ps) | not signed off: -275.1 ps, TNS -3.41 ns on the extracted routed design, before the ECO stage | run 10 |
 | setup after detailed placement | 0 | -2.7 ps on one endpoint | run 08 |
 | clock-tree latency of the core registers at SS | balanced | 529 to 591 ps (1st to 99th percentile) on estimated wires, 569 to 768 ps by branch on the global route | run 08 |
-| hold after the clock tree, on the global route | 0 | -222 ps on 12,125 endpoints before repair; 25,157 hold buffers left -196 ps | run 08 |
-| setup after the clock tree and repair | 0 | -120.4 ps, TNS -4.13 ns (estimated wires, after the hold buffers) | run 08 |
-| setup after global route and repair | 0 | -21.3 ps, TNS -0.11 ns, 12 endpoints | run 06 |
-| hold after global route | 0 | -105 ps before mending; 11,772 buffers on 3,279 endpoints, then 4,194 on the 1,693 still short | run 06 |
-| global-route overflow | 0 | 0 | run 06 |
-| detailed route | no violation | 39,555 violations after the first of up to 64 iterations, at 46 GB; stopped | run 07 |
+| hold after the clock tree, on the global route | 0 | -91.7 ps on 4,879 endpoints before repair; 5,901 hold buffers met them all | run 10 |
+| setup after the clock tree and repair | 0 | -45.3 ps, TNS -0.55 ns (estimated wires, after the hold buffers) | run 10 |
+| setup after global route and repair | 0 | -33.9 ps before hold repair; -208.7 ps, TNS -2.17 ns after it, at `u_cstore1`'s write-data pins | run 10 |
+| hold after global route | 0 | -69.4 ps on 220 endpoints before repair, -1.4 ps after; -11.9 ps, TNS -0.28 ns on the extracted routed design | run 10 |
+| global-route overflow | 0 | 0 | run 10 |
+| detailed route | no violation | 3,186 router violations after three iterations (limited for this run), 103 min at 14 threads, 48.9 GB | run 10 |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
 | estimate rate in block order | at most 897 cycles an estimate | 260 cycles | bench `+test=estimates` |
@@ -55,19 +55,19 @@ Closed:
 - the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; the first three pass on the stitched design.
 
 Open:
-- hold and the clock tree on the global route:
-  - the branches of the balanced tree arrive from 569 to 768 ps at SS on the route, against 544 to 606 ps on the estimate, so a tree balanced on the estimate is not balanced on the route;
-  - repairing that skew with data-path buffers (25,157 in run 08) cost about 110 ps of setup, and the global route that followed did not converge;
-  - the late branches came from clock nets crowded near the QR engine's clock gates (33 of them in one 20 um tile), which the route detoured because it kept 15% of M4 to M7 in reserve, and without the reserve the largest added wire delay fell from 88 to 34 ps;
-  - on a route without the reserve, hold before repair read -80 ps instead of -222 ps, and the next run must show at global route that the tree then stays balanced;
+- setup and hold on the routed design (run 10):
+  - the scan chains now take the flops one clock net at a time, and hold after the tree met 4,879 endpoints, all repaired, where 11,980 had left 3,314 to mend;
+  - hold repaired at global route holds on that route, which is now mended in place rather than laid anew;
+  - hold cells in front of `u_cstore1`'s pins were legalized on the far side of the macro, because the unit's 974 hold cells fill the rows before its pins, and setup fell to -208.7 ps there; placement must leave room at the macros' pin sides before the tree;
 - detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict:
-  - the stages are in place (`make route eco finish gds views signoff`), but no design has been routed in detail yet, and `runs/signoff.csv` is not recorded;
-  - a trial on run 06's global route left 39,555 violations after its first iteration, held 46 GB with the rows filled beforehand, and was stopped, and the rows are now filled after routing;
+  - run 10 routed the design in detail with three iterations (48,666, 11,950, then 3,186 violations), started below the route's setup floor so that a verdict could follow;
+  - the ECO stage, finish, the GDS, the views and `signoff run` have not run on a routed design, so there is no sign-off verdict, and `runs/signoff.csv` is not recorded;
+  - the router held 48.9 GB at 14 threads, more than the machine's memory, and needs swap;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI takes about 40 minutes against the aim of 20, most of it in timing-driven global placement.
+- CI took 21 minutes in its last run, against the aim of 20, most of it in timing-driven global placement.
 
 The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,004.
 
@@ -78,7 +78,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
-It took 36 minutes in a fresh clone with an empty `HOME` at commit 9b5b6b0, most of it in timing-driven global placement.
+It passed in 21 minutes in a fresh clone with an empty `HOME` at commit c538550, most of it in timing-driven global placement.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
 `make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
