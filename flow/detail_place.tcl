@@ -16,6 +16,17 @@ repair_timing -setup -max_utilization 70 -repair_tns 100
 
 detailed_placement
 optimize_mirroring
+
+# the rows in front of the macros' pins are free again for the tree and hold repair
+set block [ord::get_db_block]
+set released 0
+foreach blockage [$block getBlockages] {
+  if {[odb::dbStringProperty_find $blockage pin_reserve] ne "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr released
+  }
+}
+puts "released $released reserved strips"
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -35,6 +35,46 @@ foreach tie [list $tie_low $tie_high] {
 
 buffer_ports -inputs -outputs
 
+# the rows in front of each macro's pin edge are kept free through placement and handed back after it, so
+# that the tree's and hold repair's cells in front of the pins find room there: run 10 had 974 hold cells in
+# one combining-store unit, whose last ones legalization put across the macro from their pins
+set reserve_width 2.7
+set halo 1.08
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reserved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      incr west
+    } elseif {[$pin xMax] == [$box xMax]} {
+      incr east
+    }
+  }
+  set width [expr {round(($halo + $reserve_width) * $dbu)}]
+  if {$west > $east} {
+    set x0 [expr {max([$core xMin], [$box xMin] - $width)}]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr {min([$core xMax], [$box xMax] + $width)}]
+  }
+  set strip [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  odb::dbStringProperty_create $strip pin_reserve [$inst getName]
+  incr reserved
+}
+puts "reserved the rows in front of $reserved macros' pin edges"
+
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_worst_slack -max
