@@ -371,6 +371,14 @@ Otherwise the memory passes drop constant bit lanes, join words and move read re
 The netlist keeps its modules, so every cell of the linked design carries its instance path (``u_qr_engine/...``), and every flop is named after its register (``u_qr_engine/u_rotator/r_im_3[38]_reg``).
 The scan script swaps every ``DFFHQN`` for the ``SDFH`` of the same drive and ties its scan input to its own output until the chains are stitched.
 
+Global placement is timing driven, at a target density of 62% with one site of padding either side of each cell.
+Before it, ``flow/global_place.tcl`` puts a placement blockage over the rows in front of each macro's pin edge, 2.7 um beyond the 1.08 um halo and as tall as the macro, and marks it with the property ``pin_reserve``.
+``flow/detail_place.tcl`` removes these blockages after detailed placement, so the rows in front of the pins are empty when the clock tree and hold repair add their cells.
+A combining-store macro has 521 signal pins on its 46.8 um pin edge, and both columns of the combining store face one 14 um channel.
+Without the reserve that channel was full after placement, and legalization put the last hold cells of ``u_cstore1`` on the far side of the macro.
+Setup after hold repair at global route then read -208.7 ps, TNS -2.17 ns, at that macro's write-data pins (run 10).
+With the reserve it read +0.1 ps, TNS 0 (run 11).
+
 ``make ci-place`` runs the flow through global placement, reads ``shift.sdc`` on the placed design, and runs ``scripts/check_floorplan.py``.
 That script holds the design to the outline, utilization, macro, channel and pin rules above, to scan flops throughout outside the TAP, and to signal routing up to M7.
 The stitch stage runs it again on ``stitched.odb`` with ``--stitched``, where it must find all 17 chains, and ``make floorplan-faults`` checks that this fails on the unstitched design.
@@ -483,7 +491,8 @@ Routing
 Global routing is judged before the much longer detailed route starts.
 ``make groute`` (``flow/route.tcl``, ``groute.odb``) routes globally, repairs slew, capacitance and setup, then repairs hold, and after each repair legalizes and mends the route only where a net changed (incremental global route).
 ``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-60 ps by default), because setup gains 20 to 45 ps from global route to extraction on this kit and the ECO stage takes the rest.
-The detailed route runs on 14 threads, pinned, with at most ``ROUTE_ITERATIONS`` iterations (64 by default).
+The detailed route runs on 14 threads, pinned, and ``ROUTE_ITERATIONS`` (64 by default) is passed to the router as ``-droute_end_iter``.
+Set to 1 in run 11, the router still ran two iterations, 0 and 1.
 
 Hold is repaired as after the tree, on the route's parasitics read back over placement estimates, to 5 ps above the limit.
 ``repair_timing -hold`` directly on the global route had not finished its first iteration after 30 minutes.

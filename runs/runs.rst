@@ -103,3 +103,12 @@ Runs
      - 0
      - 3,186 router violations
      - 30,866 with the macros
+   * - 11 rows reserved in front of the macro pins
+     - dc3674e
+     - detailed route, two iterations
+     - -18.0 extracted
+     - -0.06
+     - -30.4 extracted
+     - 0
+     - 8,714 router violations
+     - 30,856 with the macros

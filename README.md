@@ -8,21 +8,21 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 
 ## Targets and results
 
-Synthesis and placement figures are from run 08 on the flow of commit 0a23dbe, clock-tree, global-route and detailed-route figures from run 10 on the flow of commit adea667, and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
+Synthesis figures are from run 08 on the flow of commit 0a23dbe, placement, clock-tree, global-route and detailed-route figures from run 11 on the flow of commit dc3674e, and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
 The picture is a unit map of run 04's placed design: rotator orange, boundary unit red, the rest of the QR engine yellow, estimate ingress green, back-substitution purple, apply lanes blue, sample ingress and egress teal, crossing-bus stages light grey at the west and east edges, macros dark.
 Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, from the flow's own timing (OpenSTA), because no sign-off verdict has been reached yet.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.2 ps) | not signed off: -275.1 ps, TNS -3.41 ns on the extracted routed design, before the ECO stage | run 10 |
-| setup after detailed placement | 0 | -2.7 ps on one endpoint | run 08 |
+| core clock | 983.04 MHz (1017.2 ps) | not signed off: -18.0 ps, TNS -0.06 ns on the extracted routed design, before the ECO stage | run 11 |
+| setup after detailed placement | 0 | +3.7 ps | run 11 |
 | clock-tree latency of the core registers at SS | balanced | 529 to 591 ps (1st to 99th percentile) on estimated wires, 569 to 768 ps by branch on the global route | run 08 |
-| hold after the clock tree, on the global route | 0 | -91.7 ps on 4,879 endpoints before repair; 5,901 hold buffers met them all | run 10 |
-| setup after the clock tree and repair | 0 | -45.3 ps, TNS -0.55 ns (estimated wires, after the hold buffers) | run 10 |
-| setup after global route and repair | 0 | -33.9 ps before hold repair; -208.7 ps, TNS -2.17 ns after it, at `u_cstore1`'s write-data pins | run 10 |
-| hold after global route | 0 | -69.4 ps on 220 endpoints before repair, -1.4 ps after; -11.9 ps, TNS -0.28 ns on the extracted routed design | run 10 |
-| global-route overflow | 0 | 0 | run 10 |
-| detailed route | no violation | 3,186 router violations after three iterations (limited for this run), 103 min at 14 threads, 48.9 GB | run 10 |
+| hold after the clock tree, on the global route | 0 | -148.7 ps on 4,391 endpoints before repair; 12,375 hold buffers | run 11 |
+| setup after the clock tree and repair | 0 | -33.5 ps, TNS -0.57 ns (estimated wires, after the hold buffers) | run 11 |
+| setup after global route and repair | 0 | +0.1 ps, TNS 0, before and after hold repair | run 11 |
+| hold after global route | 0 | -43.7 ps on 370 endpoints before repair, -26.4 ps (TNS -0.04 ns) after; -30.4 ps, TNS -0.17 ns on the extracted routed design | run 11 |
+| global-route overflow | 0 | 0 | run 11 |
+| detailed route | no violation | 8,714 router violations after two iterations (limited for this run), 158 min at 14 threads, 48.9 GB | run 11 |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
 | estimate rate in block order | at most 897 cycles an estimate | 260 cycles | bench `+test=estimates` |
@@ -55,13 +55,13 @@ Closed:
 - the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; the first three pass on the stitched design.
 
 Open:
-- setup and hold on the routed design (run 10):
-  - the scan chains now take the flops one clock net at a time, and hold after the tree met 4,879 endpoints, all repaired, where 11,980 had left 3,314 to mend;
-  - hold repaired at global route holds on that route, which is now mended in place rather than laid anew;
-  - hold cells in front of `u_cstore1`'s pins were legalized on the far side of the macro, because the unit's 974 hold cells fill the rows before its pins, and setup fell to -208.7 ps there; placement must leave room at the macros' pin sides before the tree;
+- setup and hold on the routed design (run 11):
+  - placement now keeps the rows in front of each macro's pin edge free and hands them back for the tree and hold repair, and setup after hold repair at global route read +0.1 ps, where run 10 fell to -208.7 ps at `u_cstore1`'s write-data pins;
+  - the extracted routed design reads -18.0 ps (TNS -0.06 ns) at SS and -30.4 ps (TNS -0.17 ns) at FF, before the ECO stage;
+  - hold repair after the tree needed 12,375 buffers in this run, against 5,901 in run 10, most of the worst misses at one group of `u_qr_engine/chain_factor` flops;
 - detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict:
-  - run 10 routed the design in detail with three iterations (48,666, 11,950, then 3,186 violations), started below the route's setup floor so that a verdict could follow;
-  - the ECO stage, finish, the GDS, the views and `signoff run` have not run on a routed design, so there is no sign-off verdict, and `runs/signoff.csv` is not recorded;
+  - run 11 routed the design in detail with `ROUTE_ITERATIONS=1`, which ran two iterations (40,853, then 8,714 violations), so that the later stages could follow in one session on a machine about twice as slow as the last one;
+  - the ECO stage, finish, the GDS, the views and `signoff run` had not ended on the routed design when these figures were written, so there is no sign-off verdict, and `runs/signoff.csv` is not recorded;
   - the router held 48.9 GB at 14 threads, more than the machine's memory, and needs swap;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
