@@ -158,3 +158,36 @@ The route has 1,099,851 um of wire.
      - one slew miss, ``u_backsub/place15188/A``, 384 ps against 320
 
 Setup on the extracted route fell by 18 ps from the global route, and hold by 4 ps, inside the floor's allowance; the ECO stage takes both.
+
+ECO stage
+---------
+
+The ECO stage failed at its first setup repair on the routed database: ``[ERROR RSZ-0074] Failed to build tree from global routes`` for the net ``u_apply/g_lane[0].u_lane/net12661``, driven by ``u_apply/g_lane[0].u_lane/place12662/Y``, whose route reached one of its nine pins.
+The stage had not run before on a routed design.
+Two changes were tried on a copy of the routed database, each stopped before the detailed route, and both failed with the same error on the same net:
+
+- estimating the nets that repair edits from placement (``estimate_parasitics -placement``, then the extracted SPEF read over it), after ``global_route -start_incremental``;
+- a full global route in the same process before ``global_route -start_incremental``.
+
+Neither is committed; the stage is as it was, and it stays open.
+
+Sign-off on the routed design without the ECO stage
+---------------------------------------------------
+
+So that every miss of the layout would be known in this session, the stages after the ECO were run by hand on the routed database, in a folder of their own outside the flow's build folder: the routed database stood in for ``eco.odb``, and ``flow/finish.tcl``, the GDS, both views and the bump sources were made from it with the flow's own scripts and make rules (``make -o`` on ``final.odb``).
+Then ``signoff run signoff/itzehoe_mmse.toml`` ran on that folder with every check, and the project's own checks after it, without ``--record``.
+This is not the ``make signoff`` of the flow, since the ECO stage is missing, and ``runs/signoff.csv`` was not recorded.
+
+Finish took 12 minutes; it placed 970,024 fillers, every row site was taken, and both supply nets were connected.
+On the finished design setup read -18.0 ps and hold -30.4 ps, as on the routed one.
+
+The sign-off had not ended when this record was written; these are the checks that had reported, after 63 minutes on 8 workers:
+
+- pass: lock, rebuilt, size, design, structure, bench, coverage, equiv, crossings, placement, gatesim (22 runs on the synthesized and the final netlist, the BIST runs among them), mutants (survivors 5, 6, 28 and 96, as before), grid, rtl, power, macros, parasitics, corners; antenna was not applicable (the kit has no antenna rules);
+- fail, lvs: 361 shorts, from the unfinished detailed route;
+- fail, drc: 14 of 17 rule items, on 131 of the die's 651 windows, among them 203 M4 bends, 156 and 188 M4 spacings and 44 V4 spacings;
+- fail, electrical: 122 pins over the 320 ps slew limit at SS, worst ``u_backsub/place15188/A`` at 384 ps, and one at TT and FF (``output956/A``, 348 and 334 ps);
+- fail, slack: setup -18.0 ps at SS on 12 of 37,103 endpoints (``u_apply`` lane sums), hold -30.4 ps at FF on 52 endpoints and -14.8 ps at TT on 2, the worst at ``u_cstore2``'s ``wd_in[221]``, in both modes.
+
+IR, the clocks, routing, levels, goals and the project's own checks had not reported; they, and the verdict, are left for the next run.
+Every miss above is in ``signoff/pending``.

@@ -4,12 +4,12 @@ Itzehoe-MMSE is one slice of a 5G uplink MIMO detector for eight antennas and fo
 It keeps a QR factor of the regularized channel for each resource block of its sub-band, updates it with a programmable forgetting factor as channel estimates arrive, turns each factor into a 4x8 MMSE combining matrix with per-layer SINR, and applies that matrix to the received samples, one resource element every 16 cycles.
 The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SRAM macros, AXI4-Stream sample, estimate and detected-symbol ports, APB3 configuration, a JTAG TAP for memory BIST, and a neighbour's 512-bit bus that crosses it in two register stages.
 
-![placed layout](doc/placed.png)
+![routed layout](doc/routed.png)
 
 ## Targets and results
 
 Synthesis figures are from run 08 on the flow of commit 0a23dbe, placement, clock-tree, global-route and detailed-route figures from run 11 on the flow of commit dc3674e, and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
-The picture is a unit map of run 04's placed design: rotator orange, boundary unit red, the rest of the QR engine yellow, estimate ingress green, back-substitution purple, apply lanes blue, sample ingress and egress teal, crossing-bus stages light grey at the west and east edges, macros dark.
+The picture is run 11's routed design with fill, before the ECO stage, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the macros are the light blue blocks, the crossing bus runs east to west across them on M6, and the dense bands between the macro columns are the routes to their pin edges. `doc/placed.png` is the unit map of run 04's placed design.
 Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, from the flow's own timing (OpenSTA), because no sign-off verdict has been reached yet.
 
 | Target | Limit | Result | Run |
@@ -61,13 +61,14 @@ Open:
   - hold repair after the tree needed 12,375 buffers in this run, against 5,901 in run 10, most of the worst misses at one group of `u_qr_engine/chain_factor` flops;
 - detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict:
   - run 11 routed the design in detail with `ROUTE_ITERATIONS=1`, which ran two iterations (40,853, then 8,714 violations), so that the later stages could follow in one session on a machine about twice as slow as the last one;
-  - the ECO stage, finish, the GDS, the views and `signoff run` had not ended on the routed design when these figures were written, so there is no sign-off verdict, and `runs/signoff.csv` is not recorded;
+  - the ECO stage fails on the routed database: the resizer cannot build a tree from the global route for an edited net (RSZ-0074), and two changes tried on a copy failed the same way, so `make signoff` does not yet run end to end, there is no sign-off verdict, and `runs/signoff.csv` is not recorded;
+  - `signoff run` with every check was run by hand on the routed design with the ECO stage left out (run 11's record): LVS (361 shorts), DRC, slew and slack fail and are listed in `signoff/pending`, and the function, structure, equivalence, crossing, placement, power and corner checks pass; IR and the later checks had not reported when this was written;
   - the router held 48.9 GB at 14 threads, more than the machine's memory, and needs swap;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI took 21 minutes in its last run, against the aim of 20, most of it in timing-driven global placement.
+- CI took 42 minutes in its last run on this machine (21 minutes at commit c538550 on the last one), against the aim of 20, most of it in timing-driven global placement.
 
 The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,004.
 
@@ -78,7 +79,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
-It passed in 21 minutes in a fresh clone with an empty `HOME` at commit c538550, most of it in timing-driven global placement.
+It passed in 42 minutes in a fresh clone with an empty `HOME` at commit c49828d, on a machine about twice as slow as the one where it took 21 minutes at commit c538550.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
 `make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
