@@ -40,9 +40,13 @@ $(BUILD)/routed.odb: private OPENROAD := openroad -no_init -exit -threads 14
 $(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	env ROUTE_STEP=detail $(call STAGE,route,flow/route.tcl)
 
-# the last setup and hold misses are repaired on the extracted routed design
+# the last setup and hold misses are repaired on the extracted routed design: the repairs are found on
+# a copy without wires and made on the routed database, where only the nets that they change are routed again
+$(BUILD)/eco_edits.tcl: $(BUILD)/routed.odb flow/eco_plan.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
+	$(call STAGE,eco_plan,flow/eco_plan.tcl)
+
 $(BUILD)/eco.odb: private OPENROAD := openroad -no_init -exit -threads 14
-$(BUILD)/eco.odb: $(BUILD)/routed.odb flow/eco.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
+$(BUILD)/eco.odb: $(BUILD)/eco_edits.tcl flow/eco.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	$(call STAGE,eco,flow/eco.tcl)
 
 # the layout picture needs the viewer, which draws offscreen

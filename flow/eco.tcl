@@ -1,44 +1,84 @@
+# The ECO on the routed database: the edits that flow/eco_plan.tcl found are made here, the nets that
+# they change are routed again, and the result is extracted
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/constraints.tcl
-source [file dirname [info script]]/mend_hold.tcl
 
 set out $::env(OUT)
 set reports $out/reports
 read_db $out/routed.odb
 set_parasitics
-set_dont_use $dont_use
 source [file dirname [info script]]/routing_layers.tcl
 set block [ord::get_db_block]
-read_routed_parasitics $out/routed.spef
-free_scan_enable
-report_stage "eco start"
+set db [ord::get_db]
 
-# where every cell stood and what it was, so that the nets of new, moved and resized cells can be rerouted
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# the edits that flow/eco_plan.tcl found are made while the global router follows them, so that it
+# routes every net that they change; each net that a moved, resized, new or reconnected cell touches
+# loses its wires and is routed again
+set touched {}
+proc eco_touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] $net
+  }
+}
+proc eco_find {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+proc eco_net {name} {
+  odb::dbNet_create $::block $name
+}
+proc eco_cell {name master} {
+  odb::dbInst_create $::block [$::db findMaster $master] $name
+}
+proc eco_swap {name old_master master} {
+  set inst [eco_find $name]
+  if {[[$inst getMaster] getName] ne $old_master} {
+    error "eco: $name is [[$inst getMaster] getName], not $old_master"
+  }
+  $inst swapMaster [$::db findMaster $master]
+  foreach iterm [$inst getITerms] {
+    eco_touch [$iterm getNet]
+  }
+}
+proc eco_place {name x y orient} {
+  set inst [eco_find $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    eco_touch [$iterm getNet]
+  }
+}
+proc eco_connect {name mterm net_name} {
+  set iterm [[eco_find $name] findITerm $mterm]
+  set net [$::block findNet $net_name]
+  if {$iterm eq "NULL" || $net eq "NULL"} {
+    error "eco: cannot connect $name/$mterm to $net_name"
+  }
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  eco_touch $net
+}
+proc eco_disconnect {name mterm} {
+  set iterm [[eco_find $name] findITerm $mterm]
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+}
+proc eco_remove {name} {
+  set inst [eco_find $name]
+  foreach iterm [$inst getITerms] {
+    eco_touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
 }
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -max_utilization 80 -repair_tns 0 -skip_buffering
-mend_hold 5
-detailed_placement
-check_placement -verbose
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+source $out/eco_edits.tcl
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -47,6 +87,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+check_placement -verbose
 
 global_connect
 
@@ -60,4 +101,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/eco.spef
 read_routed_parasitics $out/eco.spef
+free_scan_enable
 report_stage "eco"
