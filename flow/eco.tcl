@@ -103,3 +103,4 @@ write_spef $out/eco.spef
 read_routed_parasitics $out/eco.spef
 free_scan_enable
 report_stage "eco"
+report_check_types -max_slew -max_capacitance -max_fanout

@@ -33,6 +33,7 @@ estimate_parasitics -placement
 read_routed_parasitics $out/routed.spef
 free_scan_enable
 report_stage "eco start"
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # the state before the repairs: master, place and the net on every pin
 proc eco_state {block} {
@@ -57,6 +58,8 @@ foreach net [$block getNets] {
 
 # only new and resized cells may move in legalization, so that the route around them stays
 set unchanged {}
+# slew first: run 11's route left 122 pins over Liberty's 320 ps at SS
+repair_design -max_utilization 80
 repair_timing -setup -max_utilization 80 -repair_tns 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_utilization 80 -skip_buffer_removal
 mend_hold 5
@@ -76,6 +79,7 @@ check_placement -verbose
 # legalization has the parasitics of every net estimated again from placement, so these figures are
 # not those of the route; eco.tcl reports the extracted ECO
 report_stage "eco edits, every net on placement estimates"
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # the edits, in the order in which flow/eco.tcl makes them
 set after [eco_state $block]
