@@ -544,9 +544,17 @@ The kit's decap cells carry M1 shapes of their own, which the router would have 
 The kit's technology LEF has no antenna rules, so ``check_antennas`` stays clean and no diode is inserted.
 The routed database is written before extraction, which drops the router's patches.
 
-``flow/eco.tcl`` works on the extracted routed design.
-It resizes cells on setup misses and mends hold with buffer strings, legalizes, removes the wires of every net whose cells were added, moved or resized, and routes those nets again from an incremental global route.
-It then fills the gaps again and extracts ``eco.spef``.
+The ECO stage works on the extracted routed design in two processes.
+``flow/eco_plan.tcl`` reads the routed database, takes the wires and guides off every signal net, reads the routed SPEF over placement estimates, and repairs slew and capacitance, then setup (sizing, Vt swaps, buffers and clones, no buffer removal), then hold to 5 ps above the limit, and mends what hold repair leaves with buffer strings.
+Legalization moves only the new and resized cells: every other cell is locked while it runs.
+The script writes the edits, new nets, new cells, master swaps, placements and pin connections, to ``eco_edits.tcl`` in the build folder.
+The resizer cannot work on the routed database itself: it estimates an edited net from the global router's routes, and a database read back holds only the router's guides, so in run 11 it stopped with RSZ-0074 when the router was started incrementally first, and crashed in the router's dirty-net callback when it was not.
+On a copy without wires it estimates the nets that it edits from placement, and every other net keeps its extracted parasitics.
+On run 11's database the plan took setup at SS from -18.0 to -9.6 ps and hold at FF from -30.4 to +5.0 ps, with 185 hold buffers and 71 Vt swaps, on those parasitics.
+``flow/eco.tcl`` reads the routed database, starts the global router incrementally, makes the edits, takes the wires off every net that an edited cell touches, and lets the router route those nets again.
+The detailed router starts from the wires that it finds, but it still works through every region of the die in each iteration: in run 12 its iteration 0 took 70 minutes, as long as the first route's, and ended with 10,327 violations, against 40,853 after the first route's iteration 0 and 8,714 in the routed database it started from.
+So the ECO's detailed route costs about as much time as the first, and ``ROUTE_ITERATIONS`` bounds it too.
+The stage then extracts ``eco.spef`` and reports timing and slew on it.
 
 ``flow/finish.tcl`` reads ``eco.odb``, fills every gap, connects the supplies, and stops unless every site of every row is taken.
 It writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without fill, decap and tap cells, extracts ``final.spef``, and reports timing at both corners.
@@ -576,8 +584,8 @@ The kit has no layout of the fakeram macros, so their cells stay empty in the GD
      - ``flow/route.tcl``
      - ``routed.odb``, ``routed.spef``
    * - ``eco``
-     - ``flow/eco.tcl``
-     - ``eco.odb``, ``eco.spef``
+     - ``flow/eco_plan.tcl``, ``flow/eco.tcl``
+     - ``eco_edits.tcl``, ``eco.odb``, ``eco.spef``
    * - ``finish``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``reports/final.png``
