@@ -8,21 +8,21 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 
 ## Targets and results
 
-Synthesis figures are from run 08 on the flow of commit 0a23dbe, placement, clock-tree, global-route and detailed-route figures from run 11 on the flow of commit dc3674e, and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
-The picture is run 11's routed design with fill, before the ECO stage, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the macros are the light blue blocks, the crossing bus runs east to west across them on M6, and the dense bands between the macro columns are the routes to their pin edges. `doc/placed.png` is the unit map of run 04's placed design.
+Synthesis figures are from run 08 on the flow of commit 0a23dbe, placement, clock-tree, global-route and detailed-route figures from run 11 on the flow of commit dc3674e, ECO figures from run 12 on the flow of commit 66bc4bc, and function figures from `signoff` at the frozen RTL, unless a row says otherwise.
+The picture is run 12's design after the ECO stage, with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the macros are the light blue blocks, the crossing bus runs east to west across them on M6, and the dense bands between the macro columns are the routes to their pin edges. `doc/placed.png` is the unit map of run 04's placed design.
 Timing is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, from the flow's own timing (OpenSTA), because no sign-off verdict has been reached yet.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.2 ps) | not signed off: -18.0 ps, TNS -0.06 ns on the extracted routed design, before the ECO stage | run 11 |
+| core clock | 983.04 MHz (1017.2 ps) | not signed off: -11.2 ps, TNS -0.12 ns on the extracted design after the ECO stage (-18.0 ps before it, run 11) | run 12 |
 | setup after detailed placement | 0 | +3.7 ps | run 11 |
 | clock-tree latency of the core registers at SS | balanced | 529 to 591 ps (1st to 99th percentile) on estimated wires, 569 to 768 ps by branch on the global route | run 08 |
 | hold after the clock tree, on the global route | 0 | -148.7 ps on 4,391 endpoints before repair; 12,375 hold buffers | run 11 |
 | setup after the clock tree and repair | 0 | -33.5 ps, TNS -0.57 ns (estimated wires, after the hold buffers) | run 11 |
 | setup after global route and repair | 0 | +0.1 ps, TNS 0, before and after hold repair | run 11 |
-| hold after global route | 0 | -43.7 ps on 370 endpoints before repair, -26.4 ps (TNS -0.04 ns) after; -30.4 ps, TNS -0.17 ns on the extracted routed design | run 11 |
+| hold after global route | 0 | -43.7 ps on 370 endpoints before repair, -26.4 ps (TNS -0.04 ns) after; -30.4 ps, TNS -0.17 ns on the extracted routed design (run 11), -1.2 ps on one endpoint after the ECO stage (run 12) | runs 11, 12 |
 | global-route overflow | 0 | 0 | run 11 |
-| detailed route | no violation | 8,714 router violations after two iterations (limited for this run), 158 min at 14 threads, 48.9 GB | run 11 |
+| detailed route | no violation | 8,714 router violations after two iterations (limited for this run), 158 min at 14 threads, 48.9 GB (run 11); 8,472 after the ECO stage's two iterations, 134 min (run 12) | runs 11, 12 |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
 | estimate rate in block order | at most 897 cycles an estimate | 260 cycles | bench `+test=estimates` |
@@ -55,20 +55,22 @@ Closed:
 - the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; the first three pass on the stitched design.
 
 Open:
-- setup and hold on the routed design (run 11):
-  - placement now keeps the rows in front of each macro's pin edge free and hands them back for the tree and hold repair, and setup after hold repair at global route read +0.1 ps, where run 10 fell to -208.7 ps at `u_cstore1`'s write-data pins;
-  - the extracted routed design reads -18.0 ps (TNS -0.06 ns) at SS and -30.4 ps (TNS -0.17 ns) at FF, before the ECO stage;
-  - hold repair after the tree needed 12,375 buffers in this run, against 5,901 in run 10, most of the worst misses at one group of `u_qr_engine/chain_factor` flops;
-- detailed routing, the ECO stage, finish, the GDS, the views and the full sign-off verdict:
-  - run 11 routed the design in detail with `ROUTE_ITERATIONS=1`, which ran two iterations (40,853, then 8,714 violations), so that the later stages could follow in one session on a machine about twice as slow as the last one;
-  - the ECO stage fails on the routed database: the resizer cannot build a tree from the global route for an edited net (RSZ-0074), and two changes tried on a copy failed the same way, so `make signoff` does not yet run end to end, there is no sign-off verdict, and `runs/signoff.csv` is not recorded;
-  - `signoff run` with every check was run by hand on the routed design with the ECO stage left out (run 11's record): LVS (361 shorts), DRC, slew and slack fail and are listed in `signoff/pending`, and the function, structure, equivalence, crossing, placement, power and corner checks pass; IR and the later checks had not reported when this was written;
+- setup and hold on the routed design:
+  - placement keeps the rows in front of each macro's pin edge free and hands them back for the tree and hold repair, and setup after hold repair at global route read +0.1 ps (run 11), where run 10 fell to -208.7 ps at `u_cstore1`'s write-data pins;
+  - the extracted routed design read -18.0 ps (TNS -0.06 ns) at SS and -30.4 ps (TNS -0.17 ns) at FF (run 11), and after the ECO stage -11.2 ps (TNS -0.12 ns) and -1.2 ps (run 12); the setup repair on the routed design could not take the last 9.6 ps at the `u_apply` lane sums and `u_det_egress/element_count`;
+  - one slew miss is left after the ECO, `u_backsub/w_write_data[678]_reg/D` at 373 ps against 320 (flow's figure, run 12);
+  - hold repair after the tree needed 12,375 buffers in run 11, against 5,901 in run 10, most of the worst misses at one group of `u_qr_engine/chain_factor` scan inputs;
+- detailed routing and the sign-off verdict:
+  - the ECO stage now works (run 12): its repairs are found on a copy of the routed design without wires, written as an edit list, and made on the routed database, whose edited nets alone get new global routes;
+  - the detailed router starts again from the wires it finds but works through the whole die in each iteration, so the ECO's route costs as much time as the first (134 min for two iterations, 48.9 GB), and both routes were limited to two iterations (`ROUTE_ITERATIONS=1`) so that the later stages fit in one session; 8,472 violations are left, and DRC and LVS fail on them;
+  - `make signoff RECORD=1` ran end to end in run 12 for the first time; its verdict is in run 12's record and `signoff/pending`;
+  - a route to convergence needs either a session of its own for the router or an ECO route that leaves the untouched nets alone; neither has been tried;
   - the router held 48.9 GB at 14 threads, more than the machine's memory, and needs swap;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI took 42 minutes in its last run on this machine (21 minutes at commit c538550 on the last one), against the aim of 20, most of it in timing-driven global placement.
+- CI took 43 minutes in its last run on this machine (21 minutes at commit c538550 on the last one), against the aim of 20, most of it in timing-driven global placement.
 
 The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,004.
 
@@ -79,7 +81,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
-It passed in 42 minutes in a fresh clone with an empty `HOME` at commit c49828d, on a machine about twice as slow as the one where it took 21 minutes at commit c538550.
+It passed in 43 minutes in a fresh clone with an empty `HOME` at commit a875240, on a machine about twice as slow as the one where it took 21 minutes at commit c538550.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
 `make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
