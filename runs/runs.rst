@@ -112,3 +112,12 @@ Runs
      - 0
      - 8,714 router violations
      - 30,856 with the macros
+   * - 12 ECO found without wires, replayed on the routed design
+     - 66bc4bc
+     - ECO with two router iterations, finish, GDS, views, sign-off
+     - -11.2 extracted
+     - -0.12
+     - -1.2 extracted
+     - 0
+     - 8,472 router violations
+     - 30,882 with the macros
