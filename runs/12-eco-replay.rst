@@ -82,3 +82,21 @@ Of the 8,472 violations, 3,384 are end-of-line keep-outs, 2,792 metal spacings, 
      - 30,882 um2
 
 Setup fell 1.6 ps from the plan's figure and TNS doubled, since the rerouted nets and their neighbours came out longer than their placement estimates; hold came within 1.2 ps of its limit.
+
+Finish, GDS, views
+------------------
+
+Finish took 997 s and 7.4 GB: it placed 969,119 fillers, both supply nets were connected, and setup read -11.2 ps and hold -1.2 ps, as after the ECO.
+The GDS was streamed in 51 s.
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` then started ``signoff run signoff/itzehoe_mmse.toml`` with every check on 8 workers, at 04:30 machine time.
+When this record was written, 85 minutes in, these checks had reported:
+
+- pass: lock, rebuilt, size, structure, design, bench, coverage, equiv, placement, gatesim (22 of 22 items, the BIST runs on the final netlist among them), mutants, rtl, parasitics, corners, crossings, power;
+- not applicable: antenna (the kit has no antenna rules) and frozen (the configuration freezes nothing).
+
+The timing audit of the func mode at SS ran on one thread for over 23 minutes, and timing, IR, DRC, LVS, grid, macros, routing, clocks, electrical, levels, goals and the project's own checks had not reported.
+There is no verdict from this run in this record, and ``runs/signoff.csv`` is not recorded; ``signoff/pending`` keeps run 11's DRC and LVS figures and the flow's slack and slew figures after the ECO.
