@@ -92,8 +92,8 @@ The GDS was streamed in 51 s.
 Sign-off
 --------
 
-``make signoff RECORD=1`` then started ``signoff run signoff/itzehoe_mmse.toml`` with every check on 8 workers, at 04:30 machine time.
-When this record was written, 85 minutes in, these checks had reported:
+``make signoff RECORD=1`` then started ``signoff run signoff/itzehoe_mmse.toml`` with every check on 8 workers,.
+When this record was written, 80 minutes in, these checks had reported:
 
 - pass: lock, rebuilt, size, structure, design, bench, coverage, equiv, placement, gatesim (22 of 22 items, the BIST runs on the final netlist among them), mutants, rtl, parasitics, corners, crossings, power;
 - not applicable: antenna (the kit has no antenna rules) and frozen (the configuration freezes nothing).

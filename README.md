@@ -63,7 +63,7 @@ Open:
 - detailed routing and the sign-off verdict:
   - the ECO stage now works (run 12): its repairs are found on a copy of the routed design without wires, written as an edit list, and made on the routed database, whose edited nets alone get new global routes;
   - the detailed router starts again from the wires it finds but works through the whole die in each iteration, so the ECO's route costs as much time as the first (134 min for two iterations, 48.9 GB), and both routes were limited to two iterations (`ROUTE_ITERATIONS=1`) so that the later stages fit in one session; 8,472 violations are left, and DRC and LVS fail on them;
-  - in run 12, `make signoff RECORD=1` ran the ECO, finish, the GDS and the views for the first time and started `signoff run`; when this was written, 85 minutes in, 16 checks had passed (function, gate-level simulation with the BIST, mutants, coverage, equivalence, RTL match, structure, crossings, placement, power, parasitics and corners among them), and timing, IR, DRC, LVS, grid, macros, routing, clocks, electrical, levels and goals had not reported, so there is no verdict yet and `runs/signoff.csv` is not recorded;
+  - in run 12, `make signoff RECORD=1` ran the ECO, finish, the GDS and the views for the first time and started `signoff run`; when this was written, 80 minutes in, 16 checks had passed (function, gate-level simulation with the BIST, mutants, coverage, equivalence, RTL match, structure, crossings, placement, power, parasitics and corners among them), and timing, IR, DRC, LVS, grid, macros, routing, clocks, electrical, levels and goals had not reported, so there is no verdict yet and `runs/signoff.csv` is not recorded;
   - a route to convergence needs either a session of its own for the router or an ECO route that leaves the untouched nets alone; neither has been tried;
   - the router held 48.9 GB at 14 threads, more than the machine's memory, and needs swap;
 - static IR at the power-virus load: the estimated run on the placed design reads well above the limit;
