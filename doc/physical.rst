@@ -211,6 +211,9 @@ The straps are drawn from edge to edge, so the added M5 straps run the whole hei
 No crossing-bus pin lies in the band's height, so the added M6 straps take no bus track.
 M8 and M9 carry power only, and their straps are as wide as the layer's spacing table allows at 1 um of spacing.
 The core's M5 straps run across every macro and are joined by vias to the macro's M4 supply pins.
+The core grid draws no via inside a macro's halo in the grid generator, which is 0.5 um on every side.
+The floorplan keeps rows to 0.54 um of a macro's top and bottom edges, so the rails of the row nearest a macro lie outside that halo and get their M2 to M5 vias where the M5 straps cross them.
+With the 1 um halo of the earlier runs they did not: in run 12's power grid the rows under ``u_cstore2`` and ``u_cstore3`` and over the four sample buffers had no M2 to M5 via along the macros' width, and every cell over sign-off's IR limit stood in the row under ``u_cstore2`` and ``u_cstore3``; with 0.5 um those rows have 39, 36 and 18 via shapes along each macro (a probe on ``pdn.odb``, not part of the flow).
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the generator's default arrays break the V6 and V8 spacing rules.
 The kit gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm/um, the values of the extraction rules, before any drop analysis.
 
@@ -491,8 +494,9 @@ Routing
 Global routing is judged before the much longer detailed route starts.
 ``make groute`` (``flow/route.tcl``, ``groute.odb``) routes globally, repairs slew, capacitance and setup, then repairs hold, and after each repair legalizes and mends the route only where a net changed (incremental global route).
 ``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-60 ps by default), because setup gains 20 to 45 ps from global route to extraction on this kit and the ECO stage takes the rest.
-The detailed route runs on 14 threads, pinned, and ``ROUTE_ITERATIONS`` (64 by default) is passed to the router as ``-droute_end_iter``.
-Set to 1 in run 11, the router still ran two iterations, 0 and 1.
+The detailed route runs on 14 threads, pinned, and steps the router by hand (``detailed_route -single_step_dr``, then ``drt::step_dr``): the first two passes of its stock schedule, which cover the whole die and rip up every net in each window, then at most ``ROUTE_REPAIR_PASSES`` (5 by default) repair passes, which open only the windows that hold a violation (``flow/route_steps.tcl``, shared with the ECO stage, below).
+The repair passes here are bounded because the router forgets its violations when its process ends: the ECO stage passes over the whole die once more to find them, and its repair passes take what this stage left together with what the edits add.
+Runs 10 to 12 passed ``ROUTE_ITERATIONS`` to the router as ``-droute_end_iter`` instead; set to 1 in run 11, it ran the same two passes and no repair pass.
 
 Hold is repaired as after the tree, on the route's parasitics read back over placement estimates, to 5 ps above the limit.
 ``repair_timing -hold`` directly on the global route had not finished its first iteration after 30 minutes.

@@ -1,10 +1,11 @@
 CORNER_KIT := flow/kit.tcl flow/read_corners.tcl flow/constraints.tcl $(SDC_FUNC)
 VIEW_KIT := flow/kit.tcl flow/constraints.tcl $(SDC_FUNC)
 ROUTE_SETUP_FLOOR ?= -60
-ROUTE_ITERATIONS ?= 64
+# repair passes of the detailed route after its two passes over the whole die (flow/route.tcl)
+ROUTE_REPAIR_PASSES ?= 5
 # repair passes of the ECO's route after its first pass (flow/eco.tcl)
 ECO_REPAIR_PASSES ?= 42
-export ROUTE_SETUP_FLOOR ROUTE_ITERATIONS ECO_REPAIR_PASSES
+export ROUTE_SETUP_FLOOR ROUTE_REPAIR_PASSES ECO_REPAIR_PASSES
 
 # openroad prints a script's error on stdout alone
 STAGE = $(call TIME,$(1)) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2) > $(BUILD)/logs/$(1).out 2>&1 \
@@ -39,7 +40,7 @@ $(BUILD)/groute.odb: $(BUILD)/cts_repaired.odb flow/route.tcl flow/mend_hold.tcl
 
 # detailed routing has the machine to itself, and its result depends on the thread count, so that is pinned
 $(BUILD)/routed.odb: private OPENROAD := openroad -no_init -exit -threads 14
-$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
+$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/route_steps.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	env ROUTE_STEP=detail $(call STAGE,route,flow/route.tcl)
 
 # the last setup and hold misses are repaired on the extracted routed design: the repairs are found on
@@ -48,7 +49,7 @@ $(BUILD)/eco_edits.tcl: $(BUILD)/routed.odb flow/eco_plan.tcl flow/mend_hold.tcl
 	$(call STAGE,eco_plan,flow/eco_plan.tcl)
 
 $(BUILD)/eco.odb: private OPENROAD := openroad -no_init -exit -threads 14
-$(BUILD)/eco.odb: $(BUILD)/eco_edits.tcl flow/eco.tcl flow/routing_layers.tcl $(CORNER_KIT)
+$(BUILD)/eco.odb: $(BUILD)/eco_edits.tcl flow/eco.tcl flow/route_steps.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	$(call STAGE,eco,flow/eco.tcl)
 
 # the layout picture needs the viewer, which draws offscreen

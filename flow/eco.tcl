@@ -97,26 +97,15 @@ global_connect
 # violation, and then repair passes, which open only the windows that hold a violation and rip up
 # only the nets in it. Each round of seven repair passes shifts the windows by one gcell a pass, so
 # that a violation on one window's edge lies inside the next, and doubles the cost of shapes and
-# violations from round to round. ECO_REPAIR_PASSES bounds their number; the route stops at zero.
+# violations from round to round (flow/route_steps.tcl). ECO_REPAIR_PASSES bounds their number; the
+# route stops at zero.
 detailed_route -output_drc $reports/eco_drc.rpt -single_step_dr -verbose 1
 # window 7 gcells, offset 0, 3 maze passes, shape cost 8, no violation cost, fixed-shape cost 8,
 # cost decay 0.95, ripup mode 3 (nets without wires only), along the guides
 drt::step_dr 7 0 3 8 0 8 0.95 3 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco route: first pass, $violations violations"
-set pass 0
-while {$violations > 0 && $pass < $::env(ECO_REPAIR_PASSES)} {
-  set round [expr {$pass / 7}]
-  set offset [expr {-($pass % 7)}]
-  set shape_cost [expr {8 << min($round, 4)}]
-  set marker_cost [expr {32 << min($round / 2, 2)}]
-  set fixed_cost [expr {16 * (1 + min($round, 4))}]
-  # window 7, 8 maze passes, ripup mode 0 (the nets in each violation), off the guides
-  drt::step_dr 7 $offset 8 $shape_cost $marker_cost $fixed_cost 0.95 0 0
-  set violations [drt::detailed_route_num_drvs]
-  incr pass
-  puts "eco route: repair pass $pass (offset $offset, costs $shape_cost $marker_cost $fixed_cost), $violations violations"
-}
+puts "eco route: first pass, [drt::detailed_route_num_drvs] violations"
+source [file dirname [info script]]/route_steps.tcl
+route_repair_passes "eco route" $::env(ECO_REPAIR_PASSES)
 drt::step_end
 if {![design_is_routed]} {
   error "eco: nets left unrouted"

@@ -41,9 +41,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: the core's M5 straps cross each macro's M4 supply pins
+# macros: the core's M5 straps cross each macro's M4 supply pins. The core grid draws no via inside a macro's
+# halo, and the rows stop 0.54 um short of a macro's top and bottom edges (the tap halo of the floorplan),
+# so the halo must be narrower than that: with 1 um, the row under a macro kept its M1 and M2 rails but
+# lost every M2 to M5 via along the macro's width, and its cells dropped twice as far as any others
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram_256x128 fakeram7_64x256} -orient {R0 MY} \
-  -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
+  -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

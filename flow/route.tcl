@@ -83,7 +83,20 @@ if {$slack < $::env(ROUTE_SETUP_FLOOR)} {
   error "route: setup slack $slack ps after global route is below $::env(ROUTE_SETUP_FLOOR) ps"
 }
 
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# The route runs the router one step at a time: its stock first two passes over the whole die (rows 0
+# and 1 of its schedule: windows of 7 gcells, three maze passes, every net ripped up, along the guides),
+# then at most ROUTE_REPAIR_PASSES repair passes, which open only the windows that hold a violation
+# (flow/route_steps.tcl). The router forgets its violations when the process ends, so the ECO's route
+# must pass over the whole die once more to find them, and then repairs what this stage left as well as
+# what the edits add; the repair passes here are bounded for that reason
+detailed_route -output_drc $reports/route_drc.rpt -single_step_dr -verbose 1
+drt::step_dr 7 0 3 8 0 8 0.95 1 1
+puts "route: first pass, [drt::detailed_route_num_drvs] violations"
+drt::step_dr 7 -2 3 8 8 8 0.95 1 1
+puts "route: second pass, [drt::detailed_route_num_drvs] violations"
+source [file dirname [info script]]/route_steps.tcl
+route_repair_passes "route" $::env(ROUTE_REPAIR_PASSES)
+drt::step_end
 
 # the kit has no antenna rules, so this stays a check unless the LEF gains some
 if {[check_antennas -report_file $reports/antennas.rpt]} {
