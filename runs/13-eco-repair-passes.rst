@@ -74,3 +74,10 @@ After repair pass 8 the 26 violations left were on M3 to M6: 12 metal spacings, 
 
 The route was still running when this record was written, over four and a half hours into the stage, in repair pass 10; pass 9 left 26 violations, as pass 8 did, and the loop has no stop for a round without progress; its end, the extracted timing and the sign-off of its result are left to the next record of this run.
 Until the stage ends, ``eco.odb`` in the build folder is still run 12's.
+
+End of the run
+--------------
+
+The stage never wrote ``eco.odb``: the machine that held the build folder was replaced while the route ran, and the folder was not kept, so this run's result after pass 9, its extraction and its sign-off are lost.
+What it decided stands: the repair passes converge from 10,327 violations to a few dozen in under three hours, where the stock schedule needs over an hour a pass for its first three passes.
+Run 14 takes the repair passes into the detailed route stage as well, on a flow rebuilt from an empty folder.

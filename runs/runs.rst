@@ -123,7 +123,7 @@ Runs
      - 30,882 with the macros
    * - 13 ECO route with repair passes
      - 331defb
-     - ECO route, in progress
+     - ECO route, in its tenth repair pass when last read; lost with the build folder before its end
      -
      -
      -
