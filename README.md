@@ -65,9 +65,9 @@ Open:
 - the sign-off verdict and the detailed route:
   - the whole `signoff run` on run 12's final design ended `SIGNOFF FAIL` (commit 1867195, `runs/12-eco-replay.rst`): routing, IR and clocks failed with no row in `signoff/pending`, and DRC, LVS, slack and electrical on their rows; all seven now have rows with that run's figures, and no run with those rows has been made yet, so a verdict with every miss listed is still owed;
   - the detailed route of run 12 stopped at 8,472 router violations (`ROUTE_ITERATIONS=1`), and sign-off's routing check counts 982 shorts, LVS 401 and DRC 14 failing rule items on it;
-  - the router's stock schedule visits every window of the die in its first three iterations, even on a routed database, at about 60 to 70 minutes each and 45 to 49 GB, more than the machine's memory; the ECO route now runs one such pass and then repair passes that open only the windows with a violation (run 13): its first repair pass took 83 minutes and left 2,139 violations, where the stock second iteration had left 8,472, and after eight repair passes 26 were left (the later passes 8 to 13 minutes each); the stage had not ended when this was written, so its timing, finish and sign-off are still to come;
+  - the router's stock schedule visits every window of the die in its first three iterations, even on a routed database, at about 60 to 70 minutes each and 45 to 49 GB, more than the machine's memory; the ECO route now runs one such pass and then repair passes that open only the windows with a violation (run 13): its first repair pass took 83 minutes and left 2,139 violations, where the stock second iteration had left 8,472, and after eight repair passes 26 were left (the later passes 8 to 13 minutes each); that stage never ended: the build folder was lost with the machine; the detailed route stage now steps the router too, with its stock two passes over the whole die and then at most five repair passes (run 14);
 - the clocks in sign-off: 66 clock pins at `u_qr_engine/chain_factor` and `u_backsub/g_off[5]` registers reach up to 176.5 ps of slew at TT against 60, and the port skew of `clk` is 60.2 ps against 50.9 on 2 of 1,333 port registers;
-- static IR at the power-virus load: 4.14% on VSS and 3.60% on VDD at 1.25 times the power against 3%, and 7.69% at the worst clock buffer against 2% (run 12); every cell over the limit sits in the row under `u_cstore2` and `u_cstore3`, whose rails lie in the macro grid's 1 um halo, where the core grid draws no M2 to M5 vias (`flow/pdn.tcl`); elsewhere the drop is at most 9.4 mV a rail, but clock cells still reach 2.9% at 1.25 times; changing the grid means running the flow again from the power grid;
+- static IR at the power-virus load: 4.14% on VSS and 3.60% on VDD at 1.25 times the power against 3%, and 7.69% at the worst clock buffer against 2% (run 12); every cell over the limit sits in the row under `u_cstore2` and `u_cstore3`, whose rails lay in the macro grid's 1 um halo, where the core grid drew no M2 to M5 vias; the halo is now 0.5 um (`flow/pdn.tcl`, commit 4540f2d), narrower than the 0.54 um between a macro and its nearest row, and run 14 is the first to use it; elsewhere the drop was at most 9.4 mV a rail, but clock cells still reached 2.9% at 1.25 times;
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
