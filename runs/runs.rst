@@ -130,3 +130,12 @@ Runs
      - 0
      - 26 router violations after eight repair passes
      -
+   * - 14 power grid halo 0.5 um, stepped detailed route
+     - 4540f2d
+     - detailed route, in progress
+     - +0.05 at global route
+     - 0
+     - -5.8 at global route
+     - 0
+     - in progress
+     - 30,825 with the macros, at global route

@@ -1,0 +1,85 @@
+Power grid halo and the stepped detailed route
+==============================================
+
+The machine was replaced before this run and its build folder was not kept, so the flow ran again from an empty folder, with the RTL of the freeze (408d893).
+Two changes from run 12's flow (commit 4540f2d):
+
+- ``flow/pdn.tcl``: the macro grid's halo is 0.5 um instead of 1 um, so that the row nearest each macro's top and bottom edge gets its M2 to M5 vias (the cause of run 12's IR misses, ``runs/12-eco-replay.rst``);
+- ``flow/route.tcl``: the detailed route steps the router, with its stock first two passes over the whole die and then at most ``ROUTE_REPAIR_PASSES`` (5) repair passes (``flow/route_steps.tcl``), in place of ``-droute_end_iter``.
+
+The stages up to the global route ran with ``make groute THREADS=8``, the detailed route on 14 threads.
+The project's CI (``.ci/run`` in a fresh clone with an empty ``HOME``) ran beside the first stages at commit 4540f2d and passed.
+
+Power grid
+----------
+
+A probe (``pdn.odb`` read in OpenROAD's Python, counting the supply nets' via shapes on the rails of the nearest row along each macro's width; not part of the flow) compared the grid with both halos on the same floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Halo 1 um
+     - Halo 0.5 um
+   * - under ``u_cstore2``, y 104.22 um
+     - 0
+     - 39
+   * - under ``u_cstore3``, y 104.22 um
+     - 0
+     - 36
+   * - under ``u_fstore0``, y 113.67 um
+     - 20
+     - 38
+   * - over ``u_sbuf0``, y 44.82 um
+     - 0
+     - 18
+
+Both grids were connected (PSM-0040 on both nets), and both logs hold the same 122 PDN-0110 warnings about M4 to M5 vias at the macros' pins.
+
+Stages to the global route
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 199 s
+     -
+   * - power grid
+     - 189 s
+     -
+   * - global placement
+     - 1,587 s
+     -
+   * - detailed placement
+     - 206 s
+     - setup +3.7 ps, 29,055 um2, as in run 11
+   * - clock tree
+     - 865 s
+     - 1,329 delay buffers ahead of early branches, as in run 11
+   * - repair after the tree
+     - 1,323 s
+     - hold -74.6 ps on the global route before repair (run 11: -148.7 ps), 4,288 endpoints, 7,686 hold buffers (run 11: 12,375); after the stage setup -33.5 ps (TNS -0.46 ns) and hold -25.7 ps on placement estimates
+   * - global route with repair
+     - 1,279 s
+     - no overflow, 1,298,427 um; setup +0.05 ps (TNS 0) and hold -5.8 ps (TNS -0.01 ns) at FF after repair, with 364 hold buffers
+
+Placement and the tree are those of run 11, figure for figure.
+The repair after the tree starts from a global route of its own, and that route differs from run 11's: the hold misses on it were half as deep, and the repair took 38% fewer buffers.
+The power grid's new vias are the only input that changed before it; how they changed the route was not traced.
+
+Leaf nets of the clock tree
+---------------------------
+
+A probe on ``cts.odb`` (not part of the flow) measured the spread of the sinks of every clock net that drives registers: of 1,932 such nets, 75 span more than 50 um (half-perimeter of the sinks' box) and 2 more than 70 um.
+The widest are the gated product clocks of ``u_backsub/g_off[*]`` and ``g_diag[*]`` and the ``off_clk`` of the QR engine's chains, 9 to 14 registers over up to 51 by 23 um, each driven by one ``BUFx12_ASAP7_75t_L``.
+These are the registers whose clock pins missed sign-off's 60 ps slew limit at TT in run 12.
+The builder's clustering keeps them in one cluster; a tighter cluster diameter is the next change to try for that miss, and this run does not make it.
+
+Detailed route
+--------------
+
+It runs on 14 threads; its passes are recorded below as they end.
