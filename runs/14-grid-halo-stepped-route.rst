@@ -36,6 +36,10 @@ A probe (``pdn.odb`` read in OpenROAD's Python, counting the supply nets' via sh
 
 Both grids were connected (PSM-0040 on both nets), and both logs hold the same 122 PDN-0110 warnings about M4 to M5 vias at the macros' pins.
 
+The estimated IR run on the placed design (``make ir``, one thread: activity 0.25 on the inputs and 1.0 on the crossing bus, the specification's macro powers, 403 mW in all) read 6.74% on VDD and 7.83% on VSS (run 04, on the old grid: 7.60% and 7.24% at 376 mW).
+The worst cells are now in ``u_apply/g_lane[1]`` around x 258 um, y 69 um, and the row under ``u_cstore2`` and ``u_cstore3`` drops at most 15.6 mV on VSS, against 49.3 mV at the worst cell.
+This run's load is far above sign-off's workload (110.3 mW in run 12), so it ranks places rather than predicting sign-off's figure.
+
 Stages to the global route
 --------------------------
 
