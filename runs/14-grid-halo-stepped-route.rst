@@ -81,7 +81,9 @@ Leaf nets of the clock tree
 A probe on ``cts.odb`` (not part of the flow) measured the spread of the sinks of every clock net that drives registers: of 1,932 such nets, 75 span more than 50 um (half-perimeter of the sinks' box) and 2 more than 70 um.
 The widest are the gated product clocks of ``u_backsub/g_off[*]`` and ``g_diag[*]`` and the ``off_clk`` of the QR engine's chains, 9 to 14 registers over up to 51 by 23 um, each driven by one ``BUFx12_ASAP7_75t_L``.
 These are the registers whose clock pins missed sign-off's 60 ps slew limit at TT in run 12.
-The builder's clustering keeps them in one cluster; a tighter cluster diameter is the next change to try for that miss, and this run does not make it.
+A probe ran the clock-tree stage again on this run's stitched design, in a folder of its own and on one thread, with ``-sink_clustering_max_diameter 30`` added to ``clock_tree_synthesis``.
+It made the tree worse for this purpose: 1,093 register nets instead of 1,932, of which 169 span more than 50 um, and the widest gated product clocks were unchanged (74.0 um for ``u_backsub/g_off[5].product_clk``), since those nets are built as branches of their gate's small tree, not as clusters.
+The change is not made; a shorter wire limit for ``repair_clock_nets``, or sizing the leaf drivers of those nets, is what is left to try for the clock slew miss.
 
 Detailed route
 --------------
