@@ -83,7 +83,11 @@ The widest are the gated product clocks of ``u_backsub/g_off[*]`` and ``g_diag[*
 These are the registers whose clock pins missed sign-off's 60 ps slew limit at TT in run 12.
 A probe ran the clock-tree stage again on this run's stitched design, in a folder of its own and on one thread, with ``-sink_clustering_max_diameter 30`` added to ``clock_tree_synthesis``.
 It made the tree worse for this purpose: 1,093 register nets instead of 1,932, of which 169 span more than 50 um, and the widest gated product clocks were unchanged (74.0 um for ``u_backsub/g_off[5].product_clk``), since those nets are built as branches of their gate's small tree, not as clusters.
-The change is not made; a shorter wire limit for ``repair_clock_nets``, or sizing the leaf drivers of those nets, is what is left to try for the clock slew miss.
+The change is not made.
+A second probe took ``repair_clock_nets`` down from 50 to 25 um: it inserted 1,208 buffers in 459 nets where 50 um inserts 158 in 117, and the latency of the core registers' tree grew (setup skew 370 ps against 282 ps on estimated wires), so it is not made either.
+A third probe timed the register clock pins of both trees at SS on placement estimates (``estimate_parasitics -placement``, the tree propagated): of 17,787, only 4 exceed 60 ps on this run's tree (worst 62.0 ps at ``u_qr_engine/chain_factor[84]_reg/CLK``), and one on the 25 um tree (80.4 ps).
+The tree itself therefore meets the slew limit even at SS on estimated wires; run 12's 176.5 ps at TT came with the detailed route's wires, where the worst leaf net ran largely on M3 with segments of 622 and 838 ohms although the global route gives clock nets M4 to M7.
+That points at the detailed route's layers for clock nets, which the extracted design of this run will show.
 
 Detailed route
 --------------
