@@ -93,3 +93,26 @@ Detailed route
 --------------
 
 It runs on 14 threads; its passes are recorded below as they end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after it
+     - Run 11, stock iterations
+   * - pin access
+     - 5.9 min
+     -
+     -
+   * - first, whole die (stock row 0)
+     - 56.6 min
+     - 40,664
+     - 40,853 in 59 min
+   * - second, whole die (stock row 1)
+     - 86.9 min
+     - 8,686
+     - 8,714 in 84 min
+
+The router held up to 47.6 GB in these two passes, with up to 16 GB in swap; the machine has 47 GB.
+The two passes match run 11's stock iterations 0 and 1 to within 0.5%, on a design whose power grid and hold buffers differ, so stepping the router by hand costs nothing against its own schedule.

@@ -132,10 +132,10 @@ Runs
      -
    * - 14 power grid halo 0.5 um, stepped detailed route
      - 4540f2d
-     - detailed route, in progress
+     - detailed route, in its repair passes
      - +0.05 at global route
      - 0
      - -5.8 at global route
      - 0
-     - in progress
+     - 8,686 router violations after the two passes over the whole die
      - 30,825 with the macros, at global route
