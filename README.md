@@ -8,7 +8,7 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 
 ## Targets and results
 
-Synthesis figures are from run 08 on the flow of commit 0a23dbe, placement, clock-tree, global-route and detailed-route figures from run 11 on the flow of commit dc3674e, ECO figures from run 12 on the flow of commit 66bc4bc, and sign-off figures from the whole `signoff run` on run 12's final design at commit 1867195 (`runs/signoff.csv`), unless a row says otherwise.
+Synthesis figures are from run 08 on the flow of commit 0a23dbe, placement, clock-tree, global-route and detailed-route figures from run 11 on the flow of commit dc3674e, ECO figures from run 12 on the flow of commit 66bc4bc, and sign-off figures from the whole `signoff run` on run 12's final design at commit 1867195 (`runs/signoff.csv`), unless a row says otherwise; rows that name run 14 take its figures, from the flow of commit 4540f2d run from an empty build folder.
 The picture is run 12's design after the ECO stage, with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the macros are the light blue blocks, the crossing bus runs east to west across them on M6, and the dense bands between the macro columns are the routes to their pin edges. `doc/placed.png` is the unit map of run 04's placed design.
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 That sign-off run's verdict is `SIGNOFF FAIL`: 23 checks pass, and routing, IR, clocks, DRC, LVS, slack and electrical fail; every one of those misses is now a row in `signoff/pending`, and a run with those rows has not been made.
@@ -18,12 +18,12 @@ That sign-off run's verdict is `SIGNOFF FAIL`: 23 checks pass, and routing, IR, 
 | core clock | 983.04 MHz (1017.2 ps) | not signed off: -11.2 ps on 30 of 37,103 endpoints, TNS -0.121 ns, in sign-off (-18.0 ps before the ECO stage, run 11) | run 12, sign-off |
 | setup after detailed placement | 0 | +3.7 ps | run 11 |
 | clock-tree latency of the core registers at SS | balanced | 529 to 591 ps (1st to 99th percentile) on estimated wires, 569 to 768 ps by branch on the global route | run 08 |
-| hold after the clock tree, on the global route | 0 | -148.7 ps on 4,391 endpoints before repair; 12,375 hold buffers | run 11 |
+| hold after the clock tree, on the global route | 0 | -74.6 ps on 4,288 endpoints before repair; 7,686 hold buffers (run 14; run 11 had -148.7 ps and 12,375) | run 14 |
 | setup after the clock tree and repair | 0 | -33.5 ps, TNS -0.57 ns (estimated wires, after the hold buffers) | run 11 |
-| setup after global route and repair | 0 | +0.1 ps, TNS 0, before and after hold repair | run 11 |
-| hold after global route | 0 | -43.7 ps on 370 endpoints before repair, -26.4 ps (TNS -0.04 ns) after; -30.4 ps, TNS -0.17 ns on the extracted routed design (run 11), -1.2 ps on one endpoint after the ECO stage (run 12) | runs 11, 12 |
-| global-route overflow | 0 | 0 | run 11 |
-| detailed route | no violation | 8,714 router violations after two iterations (limited for this run), 158 min at 14 threads, 48.9 GB (run 11); 8,472 after the ECO stage's two iterations, 134 min (run 12), with 401 shorts in LVS and 14 DRC rule items failing in sign-off; the ECO route of run 13, with repair passes, went from 10,327 after its first pass to 26 after eight repair passes, in 2 h 52 min of repair passes (still running when this was written) | runs 11, 12, 13 |
+| setup after global route and repair | 0 | +0.05 ps, TNS 0, after hold repair (run 14; +0.1 ps in run 11) | run 14 |
+| hold after global route | 0 | -5.8 ps (TNS -0.01 ns) after repair (run 14); in run 11 -43.7 ps on 370 endpoints before repair, -26.4 ps (TNS -0.04 ns) after, and -30.4 ps, TNS -0.17 ns on the extracted routed design (run 11), -1.2 ps on one endpoint after the ECO stage (run 12) | runs 11, 12, 14 |
+| global-route overflow | 0 | 0 | runs 11, 14 |
+| detailed route | no violation | 8,714 router violations after two iterations (limited for this run), 158 min at 14 threads, 48.9 GB (run 11); 8,472 after the ECO stage's two iterations, 134 min (run 12), with 401 shorts in LVS and 14 DRC rule items failing in sign-off; the ECO route of run 13, with repair passes, went from 10,327 after its first pass to 26 after eight repair passes, in 2 h 52 min of repair passes, and was lost with the build folder before its end; run 14's detailed route, stepped, left 40,664 after its first pass and 8,686 after its second, and was in its repair passes when this was written | runs 11 to 14 |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
 | estimate rate in block order | at most 897 cycles an estimate | 260 cycles | bench `+test=estimates` |
@@ -71,7 +71,7 @@ Open:
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI took 43 minutes in its last run on this machine (21 minutes at commit c538550 on the last one), against the aim of 20, most of it in timing-driven global placement.
+- CI took 52 minutes in its last local run, at commit 4540f2d, at low priority beside the flow's first stages (43 minutes at commit a875240, 21 minutes at commit c538550 on a faster machine), against the aim of 20, most of it in timing-driven global placement.
 
 The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,004.
 
@@ -82,7 +82,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
-It passed in 43 minutes in a fresh clone with an empty `HOME` at commit a875240, on a machine about twice as slow as the one where it took 21 minutes at commit c538550.
+It passed in a fresh clone with an empty `HOME` at commit 4540f2d, in 52 minutes at low priority beside the flow; at commit a875240 it took 43 minutes, and 21 minutes at commit c538550 on a machine about twice as fast.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
 `make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
