@@ -117,8 +117,13 @@ It runs on 14 threads; its passes are recorded below as they end.
      - 49.4 min
      - 941
      - (run 13's ECO route: 10,327 to 2,139 in 83 min)
+   * - repair 2
+     - 18.9 min
+     - 298
+     - (run 13's ECO route: 2,139 to 418 in 27 min)
 
 The router held up to 47.6 GB in these two passes, with up to 16 GB in swap; the machine has 47 GB.
 The two passes match run 11's stock iterations 0 and 1 to within 0.5%, on a design whose power grid and hold buffers differ, so stepping the router by hand costs nothing against its own schedule.
 The first repair pass, in the same process, took the route from 8,686 violations to 941 in 49 minutes.
-Repair passes 2 to 5, the write of ``routed.odb``, the extraction and the ECO plan were still to run when this record was written.
+Repair pass 2 left 298.
+Repair passes 3 to 5, the write of ``routed.odb``, the extraction and the ECO plan were still to run when this record was written.

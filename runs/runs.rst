@@ -137,5 +137,5 @@ Runs
      - 0
      - -5.8 at global route
      - 0
-     - 8,686 router violations after the two passes over the whole die, 941 after the first repair pass
+     - 8,686 router violations after the two passes over the whole die, 941 and 298 after the first two repair passes
      - 30,825 with the macros, at global route

@@ -23,7 +23,7 @@ That sign-off run's verdict is `SIGNOFF FAIL`: 23 checks pass, and routing, IR, 
 | setup after global route and repair | 0 | +0.05 ps, TNS 0, after hold repair (run 14; +0.1 ps in run 11) | run 14 |
 | hold after global route | 0 | -5.8 ps (TNS -0.01 ns) after repair (run 14); in run 11 -43.7 ps on 370 endpoints before repair, -26.4 ps (TNS -0.04 ns) after, and -30.4 ps, TNS -0.17 ns on the extracted routed design (run 11), -1.2 ps on one endpoint after the ECO stage (run 12) | runs 11, 12, 14 |
 | global-route overflow | 0 | 0 | runs 11, 14 |
-| detailed route | no violation | 8,714 router violations after two iterations (limited for this run), 158 min at 14 threads, 48.9 GB (run 11); 8,472 after the ECO stage's two iterations, 134 min (run 12), with 401 shorts in LVS and 14 DRC rule items failing in sign-off; the ECO route of run 13, with repair passes, went from 10,327 after its first pass to 26 after eight repair passes, in 2 h 52 min of repair passes, and was lost with the build folder before its end; run 14's detailed route, stepped, left 40,664 after its first pass, 8,686 after its second and 941 after its first repair pass (49 min), and was in its second repair pass when this was written | runs 11 to 14 |
+| detailed route | no violation | 8,714 router violations after two iterations (limited for this run), 158 min at 14 threads, 48.9 GB (run 11); 8,472 after the ECO stage's two iterations, 134 min (run 12), with 401 shorts in LVS and 14 DRC rule items failing in sign-off; the ECO route of run 13, with repair passes, went from 10,327 after its first pass to 26 after eight repair passes, in 2 h 52 min of repair passes, and was lost with the build folder before its end; run 14's detailed route, stepped, left 40,664 after its first pass, 8,686 after its second and 941 after its first repair pass (49 min) and 298 after its second (19 min), and was in its third repair pass when this was written | runs 11 to 14 |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
 | estimate rate in block order | at most 897 cycles an estimate | 260 cycles | bench `+test=estimates` |
