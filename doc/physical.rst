@@ -83,13 +83,13 @@ Coordinates below are those of the die (the core starts at 2.16, 2.16).
    * - ``u_cstore2/u_macro``
      - W2
      - MY
-     - 201.488, 105.120
-     - 234.738, 151.920
+     - 201.488, 105.024
+     - 234.738, 151.824
    * - ``u_cstore3/u_macro``
      - W3
      - R0
-     - 248.738, 105.120
-     - 281.988, 151.920
+     - 248.738, 105.024
+     - 281.988, 151.824
    * - ``u_sbuf0/u_macro``
      - S0
      - MY
@@ -116,6 +116,8 @@ Each pin edge faces a channel of at least 14 um, because narrower rows beside a 
 F0 and F1 face one channel, and F2 faces the channel behind F1.
 The two columns of the combining store face one channel, as do the macros of each sample-buffer pair.
 The factor and combining stores stand flush with the north edge of the core and the sample buffer with the south edge.
+The lower pair of the combining store (W2, W3) stands two M4 tracks (0.096 um) below the upper pair, which keeps its pins on the tracks.
+Abutted, as up to run 15, the wires to the upper macros' lowest pins (``rd_out[0]``, 0.048 um above their edge) lay 0.048 um from the lower macros' obstructions, which M4's spacing table treats as wide metal (0.072 um); no router pass could move them.
 No macro touches the west or east edge.
 The combining store and the sample buffer end at x 235 of the reference core, which leaves the east strip to the egress and the second bus stage.
 The factor store starts at x 74 of the reference core, or further west where the outline is too narrow for it, so that F2's back never overlaps the combining store.

@@ -87,8 +87,13 @@ set east_end [snap [expr {235 * $scale_x}] 0.054]
 set combining_x [expr {$east_end - 2 * $combining_w - $channel}]
 put u_cstore0/u_macro $combining_x [expr {$height - $combining_h}] MY
 put u_cstore1/u_macro [expr {$combining_x + $combining_w + $channel}] [expr {$height - $combining_h}] R0
-put u_cstore2/u_macro $combining_x [expr {$height - 2 * $combining_h}] MY
-put u_cstore3/u_macro [expr {$combining_x + $combining_w + $channel}] [expr {$height - 2 * $combining_h}] R0
+# The lower pair stands two M4 tracks (0.096 um) below the upper one, so that its M4 pins stay on the
+# tracks. Abutted, the upper macros' lowest pins (rd_out[0], 0.048 um above their edge) and the wires to
+# them lay 0.048 um from the lower macros' obstructions, which M4's spacing table holds as wide metal
+# (0.072 um): run 15's ECO route ended with those two violations after 35 repair passes
+set stack_gap 0.096
+put u_cstore2/u_macro $combining_x [expr {$height - 2 * $combining_h - $stack_gap}] MY
+put u_cstore3/u_macro [expr {$combining_x + $combining_w + $channel}] [expr {$height - 2 * $combining_h - $stack_gap}] R0
 
 # factor store at the north edge: F0 mirrored and F1 face one channel, F2 faces the channel behind F1
 # on a narrow outline F2's back abuts the combining store's
