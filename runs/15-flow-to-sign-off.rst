@@ -168,7 +168,9 @@ The change was then made in the tree stage (``spread_leaf_nets`` in ``flow/balan
      - -18.4 ps, -46.7 ps
      - -79.6 ps, -33.7 ps
 
-The fresh global route (probe ``gr_slew.tcl``, not part of the flow) lays every net again, where the stage mends its route only where a repair changed a net, so its slack differs from the stage's; why it read 61 ps worse setup with the change than without was not traced.
+The fresh global route (probe ``gr_slew.tcl``, not part of the flow) lays every net again, where the stage mends its route only where a repair changed a net, so its slack differs from the stage's.
+Its 61 ps worse setup with the change came from the probe itself: it read the constraints before it estimated the new route's parasitics, so the port budgets, which count from the registers' mean clock arrival at the time the SDC is read, were measured on other wires than the paths were timed on; the worst path ran from ``s_est_tvalid`` to a clock gate in ``u_est_ingress``.
+With the constraints read after the estimate, as ``flow/route.tcl`` does (probe ``gr_path2.tcl``), the fresh route read setup -18.4 ps (TNS -0.114 ns) without the change and -21.6 ps (TNS -0.269 ns) with it, and hold -46.7 ps and -33.7 ps as before.
 The detailed route follows the stage's own route.
 The change is in the flow from commit ccc53f8 on; this run did not use it, and its ECO and sign-off are run with that file held old (below), so that make does not rebuild its design from the tree.
 
@@ -183,5 +185,80 @@ The router's source (its worker's setup of a net's pins) keeps only the access p
 The stage's recipe listed the pin and started a third attempt at 02:20, with both nets routed again.
 Each attempt costs about an hour before it reaches its repair passes, so routing one more net an attempt may not reach the end of the stage.
 That attempt was therefore stopped after six minutes, and the repair passes now end a pass that the router stops with DRT-1231 and go on with the next, whose windows lie one gcell further on (``flow/route_steps.tcl``, commit 2d55f86); a stop in the first pass is still left to the recipe's new attempt.
-The stage then ran again from 02:26 with both listed nets routed again, as ``make eco THREADS=8 -o flow/cts.tcl -o flow/balance_tree.tcl -o flow/route_steps.tcl``, since the detailed route stage reads ``flow/route_steps.tcl`` too and make would otherwise have routed the design again; ``make signoff RECORD=1 THREADS=12`` with the same three files held old is queued behind it.
-Neither had ended when this record was written, and whether a caught stop leaves the router's database sound is for that run to show.
+The stage then ran again from 02:26 with both listed nets routed again, as ``make eco THREADS=8 -o flow/cts.tcl -o flow/balance_tree.tcl -o flow/route_steps.tcl``, since the detailed route stage reads ``flow/route_steps.tcl`` too and make would otherwise have routed the design again.
+The machine stopped a few minutes later, in the router's setup; the build folder was kept, and the same command, with ``make signoff RECORD=1 THREADS=12`` and the same three files held old behind it, ran again from 02:58 on the next start.
+
+The ECO stage ended this time, in 6,405 s (1 h 47 min), at up to 48.9 GB with swap in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after it
+   * - first, whole die
+     - 24.1 min
+     - 2,136
+   * - repair 1
+     - 27.0 min
+     - 819
+   * - repair 2 to 4
+     - 8.7, 4.2 and 3.2 min
+     - 202, 111, 86
+   * - repair 5 to 10
+     - 11.4 min down to 1.9 min
+     - 57, 57, 21, 21, 3, 3
+   * - repair 11 to 42
+     - under a minute each, most of them skipped by the router as unchanged
+     - 2
+
+The router did not stop with DRT-1231 in any pass, so the catch in the repair passes was not exercised on this design.
+The two violations left (``reports/eco_drc.rpt``) are M4 metal spacings at (234.70, 151.92) um and (248.74, 151.92) um, between the nets ``cs_rdata[0]`` and ``cs_rdata[256]`` and the macros ``u_cstore2`` and ``u_cstore3``.
+Probes (not part of the flow) traced them: those nets leave the lowest pins (``rd_out[0]``, 0.048 um above the macro's edge) of ``u_cstore0`` and ``u_cstore1``, which stood on ``u_cstore2`` and ``u_cstore3`` with no gap, so the M4 wire that reaches each pin from the channel lies 0.048 um from the lower macro's obstruction; M4's spacing table asks 0.072 um between wide and minimum metal, and no route to that pin can keep it.
+The floorplan now sets the lower pair two M4 tracks (0.096 um) lower (``flow/floorplan.tcl``, commit 04c84ce).
+On the extracted design the ECO stage read setup +2.41 ps and hold -2.32 ps at FF, 30,833 um2, and one slew over its limit, ``u_backsub/w_write_data[676]_reg/D`` at 347 ps.
+
+Sign-off
+--------
+
+``make signoff RECORD=1 THREADS=12`` built the finished database, the GDS and the timing views in 16 minutes and then ran ``signoff run`` with every check in both modes (6,356 s to its last check), then the project's own checks.
+The verdict was ``SIGNOFF FAIL``: 23 checks passed, four were open on their rows in ``signoff/pending``, and three failed only because their rows had nothing left to list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 15's final design
+     - Run 12's final design
+   * - lock, rebuilt, size, structure, design, bench, equiv, coverage, crossings, mutants, placement, gatesim, rtl, parasitics, corners, grid, power, constrained, exceptions, sdc, macros, goals, faults
+     - pass
+     -
+   * - lvs
+     - every item passes (0 shorts, 0 of 124,767 nets open); fails only on its stale row
+     - 401 shorts
+   * - drc
+     - the deck's items pass on its 131 windows; fails only on its stale row
+     - 14 rule items
+   * - ir
+     - VDD 1.37% (8.62 mV at ``wire16933``), VSS 1.26% (7.97 mV at ``wire16931``) against 2.4%; fails only on its stale row
+     - VDD 2.88%, VSS 3.32%
+   * - routing
+     - open: the two M4 spacings above
+     - 34 of 38 rule items, 982 shorts
+   * - slack
+     - setup +3.7 ps; open: hold -2.3 ps at FF in both modes on 1 of 36,999 endpoints, the scan path ``u_backsub/w_write_data[489]_reg/QN`` to ``w_write_data[945]_reg/SI``
+     - setup -11.2 ps, hold -1.2 ps
+   * - electrical
+     - open: 16 pins over 320 ps of slew at SS in both modes, worst ``u_backsub/w_write_data[676]_reg/D`` at 347.5 ps and ``u_cstore3/hold21216/A`` at 332.7 ps
+     - 7 pins, worst 373 ps
+   * - clocks
+     - port skew of ``clk`` 47.9 ps against 50.9 at SS (passes); open: clock slew at TT up to 219.8 ps against 60 on 93 of 17,628 pins, worst ``u_qr_engine/chain_factor[95]_reg/CLK``
+     - 176.5 ps on 66 pins, port skew 60.2 ps
+
+The project's own checks on the same database: four-state simulation, scan shift (17 chains, 17,574 flops), SLVT share (1.8%), IR margin (VDD 1.71% at 1.25 times the power, against 3%) and starting utilization pass; clock-tree drop fails at 18.42 mV (2.92% of 0.63 V) at ``u_backsub/delaybuf_21_clk`` at 1.25 times the power, against 2%.
+Each own check's planted faults were caught.
+The power at the workload is 110.18 mW, and the routed wire is 1,099,931 um (``runs/signoff.csv``).
+
+``signoff/pending`` now has a row for each miss of this run with its figures, and no rows for lvs, drc, ir and the IR margin.
+No sign-off run has been made with those rows; the next whole run is to show ``SIGNOFF OPEN`` if they are right.
+The layout picture in the README is this run's final design (``reports/final.png``, reduced to 1,000 pixels).

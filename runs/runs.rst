@@ -141,10 +141,10 @@ Runs
      - 30,825 with the macros, at global route
    * - 15 run 14's flow again, through to sign-off
      - 4540f2d, ECO stage 2d55f86
-     - detailed route, ECO (again after two stops with DRT-1231), sign-off queued
-     - +0.45 at global route, -19.7 extracted
-     - -0.14 extracted
-     - -10.1 extracted
+     - sign-off: FAIL on three stale pending rows only; routing, slack, electrical and clocks open
+     - +0.45 at global route, -19.7 extracted, +3.7 in sign-off
+     - 0 in sign-off
+     - -10.1 extracted, -2.3 in sign-off (one endpoint)
      - 0
-     - 109 router violations after the detailed route's five repair passes; 842 after the ECO route's first repair pass
-     - 30,822 with the macros, at global route
+     - 109 router violations after the detailed route's five repair passes, 2 after the ECO route (M4 spacing at the stacked combining-store macros); LVS and DRC pass
+     - 30,833 with the macros, after the ECO
