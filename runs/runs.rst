@@ -148,3 +148,12 @@ Runs
      - 0
      - 109 router violations after the detailed route's five repair passes, 2 after the ECO route (M4 spacing at the stacked combining-store macros); LVS and DRC pass
      - 30,833 with the macros, after the ECO
+   * - 16 macro stack gap, spread leaf nets
+     - 04c84ce (stages to the global route at THREADS=3)
+     - detailed route, running
+     - -2.70 at global route
+     - -0.003 at global route
+     - -29.0 at global route
+     - 0
+     - 42,025 router violations after the first pass over the die
+     - 30,885 with the macros, at global route
