@@ -67,7 +67,7 @@ Open (figures from run 15's final design):
 - route: two M4 spacings at the stacked combining-store macros; the floorplan now leaves two M4 tracks between them (commit 04c84ce), and no routed design has it yet;
 - hold: -2.3 ps on one scan shift path in `u_backsub` at FF;
 - slew: 16 pins over 320 ps at SS, worst 347.5 ps at `u_backsub/w_write_data[676]_reg/D`;
-- clock slew: up to 219.8 ps at TT against 60 on 93 clock pins, at `u_qr_engine/chain_factor` registers; the cause is found: leaf clock nets are routed as signal nets, on M2 and M3 too, and some leaf buffers stood far from their registers; the tree stage now moves such buffers and splits wide leaf nets (commit ccc53f8), which took the pins over 60 ps at SS on a global route from 154 to 11, and no detailed route has been run with it yet;
+- clock slew: up to 219.8 ps at TT against 60 on 93 clock pins, at `u_qr_engine/chain_factor` registers; the cause is found: leaf clock nets are routed as signal nets, on M2 and M3 too, and some leaf buffers stood far from their registers; the tree stage now moves such buffers and splits wide leaf nets (commit ccc53f8), which took the pins over 60 ps at SS on a global route from 154 to 11; run 16 (`runs/16-macro-gap-and-leaf-spread.rst`) carries it and the macro gap into the detailed route, which had not ended when this was written;
 - clock-tree drop: 18.42 mV (2.92%) at the worst clock buffer at 1.25 times the power, against 2%;
 - the detailed router holds up to 48.9 GB, more than the machine's 47 GB, and works only with swap;
 - the ECO route's handling of DRT-1231 (a pin without an access point, seen twice in run 15's earlier attempts) has not been exercised: the attempt that ended hit no such stop;
