@@ -74,7 +74,7 @@ Open (figures from run 15's final design):
 - the units are not fenced, so the QR engine's arithmetic does not sit under the half-pitch straps of the planned QR band;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI took 52 minutes in its last complete local run, at commit 4540f2d, at low priority beside the flow's first stages (21 minutes at commit c538550 on a faster machine), against the aim of 20, most of it in timing-driven global placement.
+- CI took 31 minutes in its last local run, at commit 04c84ce, at low priority beside the detailed route (21 minutes at commit c538550 on a faster machine), against the aim of 20, most of it in timing-driven global placement.
 
 The locked planned size of 98,000 cells is listed as a project item in `signoff/pending`, because the requirements plan 49,000 and the synthesis gives 104,004.
 
@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
-It passed in a fresh clone with an empty `HOME` at commit 4540f2d, in 52 minutes at low priority beside the flow; at commit a875240 it took 43 minutes, and 21 minutes at commit c538550 on a machine about twice as fast.
+It passed in a fresh clone with an empty `HOME` at commit 04c84ce, in 31 minutes at low priority beside the detailed route; at commit 4540f2d it took 52 minutes beside the flow's first stages, and 21 minutes at commit c538550 on a machine about twice as fast.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
 `make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
