@@ -216,6 +216,7 @@ The core's M5 straps run across every macro and are joined by vias to the macro'
 The core grid draws no via inside a macro's halo in the grid generator, which is 0.5 um on every side.
 The floorplan keeps rows to 0.54 um of a macro's top and bottom edges, so the rails of the row nearest a macro lie outside that halo and get their M2 to M5 vias where the M5 straps cross them.
 With the 1 um halo of the earlier runs they did not: in run 12's power grid the rows under ``u_cstore2`` and ``u_cstore3`` and over the four sample buffers had no M2 to M5 via along the macros' width, and every cell over sign-off's IR limit stood in the row under ``u_cstore2`` and ``u_cstore3``; with 0.5 um those rows have 39, 36 and 18 via shapes along each macro (a probe on ``pdn.odb``, not part of the flow).
+Run 15, the first sign-off on this grid, read a static drop of 1.37% on VDD and 1.26% on VSS at the workload's power, against 2.4%, and 1.71% at 1.25 times that power.
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the generator's default arrays break the V6 and V8 spacing rules.
 The kit gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm/um, the values of the extraction rules, before any drop analysis.
 
@@ -571,6 +572,7 @@ The router reads no violations back from a database: on run 12's ``eco.odb``, wh
 In run 15 the ECO's router stopped twice with DRT-1231 (a pin without an access point), at the ``SE`` pins of two ``SDFHx1`` registers on nets that the edits had not touched, once in the pass over the whole die and once in a repair pass.
 The router keeps only the access points inside a window's routing box, so a pin whose one access point lies just across the window's edge stops it when its net is routed there.
 A repair pass so stopped now ends, and the next, one gcell further on, goes on (``flow/route_steps.tcl``); for a stop in the first pass, the stage's recipe lists the pin in ``eco_reroute.txt`` and starts the stage again, with that pin's net routed again too (``flow/backend.mk``, at most ``ECO_ATTEMPTS``, 4).
+The attempt that ended, with both nets routed again, met no such stop, so the catch in the repair passes has not yet run on this design.
 The stage then extracts ``eco.spef`` and reports timing and slew on it.
 
 ``flow/finish.tcl`` reads ``eco.odb``, fills every gap, connects the supplies, and stops unless every site of every row is taken.
