@@ -49,5 +49,5 @@ Why the global route stage needed 1,939 hold buffers here, against 347 in run 15
 Detailed route
 --------------
 
-The first pass over the whole die left 42,025 violations (run 15: 41,091).
-The stage was still running when this record was written.
+The first pass over the whole die left 42,025 violations (run 15: 41,091) and the second 8,200 (run 15: 8,507), in 27.6 and 38.8 min (run 15: 26.5 and 38.9 min).
+The stage was in its first repair pass when this record was written, and its ECO and sign-off had not started.

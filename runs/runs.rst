@@ -155,5 +155,5 @@ Runs
      - -0.003 at global route
      - -29.0 at global route
      - 0
-     - 42,025 router violations after the first pass over the die
+     - 42,025 router violations after the first pass over the die, 8,200 after the second
      - 30,885 with the macros, at global route
