@@ -14,31 +14,33 @@ The core is a 1.6 : 1 rectangle with the long side east to west.
 Its height is a whole number of 2.16 um, so that the rows (0.27 um), the M4 pin tracks of the macros (0.048 um) and the north-edge macros line up.
 The die adds a margin of 2.16 um on every side, which gives the outermost rails room for their vias and keeps the same alignment.
 
-Both sides of the die must fit the 50 um bump grid with a bump row and a bump column within 10 um of every edge, so each side is at most 20 um above a multiple of 50 um.
-The outline is the smallest core of at least the 52% area whose aspect ratio lies between 1.55 and 1.65 and whose die fits the bump grid.
+The width is rounded to the 0.054 um placement grid, and nothing else moves the outline, so the bump grid is laid on the die as it comes.
+The floorplan script computes the outline from the netlist's areas in this way, and stops if the cells differ by more than 1% from those of the RTL freeze (Specification, RTL freeze).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - cell area after the scan swap (commit 408d893)
+   * - cell area after the scan swap, at the freeze (commit 408d893)
      - 15,465 um2
+   * - cell area after the scan swap, at the floorplan stage now
+     - 15,432 um2
    * - macro area (4 x 687.97, 3 x 1,375.94, 4 x 1,517.41)
      - 13,247 um2
    * - core area at 52%
      - 55,215 um2
-   * - core, as fitted to the bump grid
-     - 304.776 x 196.560 um (59,907 um2, aspect 1.551)
+   * - core
+     - 297.216 x 185.760 um (55,211 um2, 86 x 2.16 um high, aspect 1.600)
    * - die
-     - 309.096 x 200.880 um
+     - 301.536 x 190.080 um (57,316 um2)
    * - starting utilization
-     - 47.9%
+     - 51.9%
 
-At 52% exactly the core would be 297 x 186 um and the die 302 x 190 um, whose height lies 40 um above a multiple of 50 um.
-The next height that fits is 196.56 um, and the width then follows from the aspect ratio, which costs 4.1 points of utilization.
-The outline was computed this way from the synthesis of commit 408d893 and is frozen with the RTL (Specification, RTL freeze).
-The floorplan script now places that outline and stops if a later netlist no longer fits it at 52%.
+The project's utilization check (``make check-utilization``) holds the starting utilization to 52% within 0.5 points and the aspect ratio to 1.6 within 1%, and requires the figure above to agree with the floorplan within 0.5 points.
+Its planted outlines, one at 1.7 : 1 and one at 50.5%, are drawn by ``tests/cases/outline_faults.tcl`` and must fail.
+An earlier outline of 304.776 x 196.560 um (47.9%) was grown until a bump row and a bump column lay within 10 um of every edge.
+That rule was a means to IR margin and is dropped, because run 15 measured 1.37% on VDD against 2.4% with it.
 
 Floorplan
 ---------
@@ -58,58 +60,58 @@ Coordinates below are those of the die (the core starts at 2.16, 2.16).
    * - ``u_fstore0/u_macro``
      - F0
      - MY
-     - 90.288, 114.720
-     - 107.008, 198.720
+     - 88.074, 103.920
+     - 104.794, 187.920
    * - ``u_fstore1/u_macro``
      - F1
      - R0
-     - 121.008, 114.720
-     - 137.728, 198.720
+     - 118.794, 103.920
+     - 135.514, 187.920
    * - ``u_fstore2/u_macro``
      - F2
      - R0
-     - 151.728, 114.720
-     - 168.448, 198.720
+     - 149.514, 103.920
+     - 166.234, 187.920
    * - ``u_cstore0/u_macro``
      - W0
      - MY
-     - 201.488, 151.920
-     - 234.738, 198.720
+     - 194.522, 141.120
+     - 227.772, 187.920
    * - ``u_cstore1/u_macro``
      - W1
      - R0
-     - 248.738, 151.920
-     - 281.988, 198.720
+     - 241.772, 141.120
+     - 275.022, 187.920
    * - ``u_cstore2/u_macro``
      - W2
      - MY
-     - 201.488, 105.024
-     - 234.738, 151.824
+     - 194.522, 94.224
+     - 227.772, 141.024
    * - ``u_cstore3/u_macro``
      - W3
      - R0
-     - 248.738, 105.024
-     - 281.988, 151.824
+     - 241.772, 94.224
+     - 275.022, 141.024
    * - ``u_sbuf0/u_macro``
      - S0
      - MY
-     - 187.108, 2.160
-     - 203.828, 44.160
+     - 180.142, 2.160
+     - 196.862, 44.160
    * - ``u_sbuf1/u_macro``
      - S1
      - R0
-     - 217.828, 2.160
-     - 234.548, 44.160
+     - 210.862, 2.160
+     - 227.582, 44.160
    * - ``u_sbuf2/u_macro``
      - S2
      - MY
-     - 234.548, 2.160
-     - 251.268, 44.160
+     - 227.582, 2.160
+     - 244.302, 44.160
    * - ``u_sbuf3/u_macro``
      - S3
      - R0
-     - 265.268, 2.160
-     - 281.988, 44.160
+     - 258.302, 2.160
+     - 275.022, 44.160
 
 The kit's macros have all their pins on the west edge in M4, so they are placed in R0 (pins west) or MY (pins east) only.
 Each pin edge faces a channel of at least 14 um, because narrower rows beside a macro get no tap cells.
@@ -224,11 +226,12 @@ Bumps
 ~~~~~
 
 VDD and VSS bumps lie on a 50 um grid centred on the die, alternating in both directions, so the bump at column i and row j is VDD where i + j is even.
-With the die above the first bump sits at x 4.548 and y 0.440 um from the south-west corner, and every edge has a bump row or column within 10 um.
+Each direction holds as many bumps as its side holds pitches, rounded, so the die of 301.536 x 190.080 um has six columns and four rows, 24 bumps in all.
+The first bump sits at x 25.768 and y 20.040 um from the south-west corner, so the outer columns lie 25.8 um inside the west and east edges and the outer rows 20.0 um inside the north and south edges.
 The landing pad of a bump is assumed to be 16 um square, and each rail is fed at its M9 straps under the pads of its own bumps.
 The SoC's bump map must match this origin, pitch and pad size.
 
-``scripts/bump_sources.py`` places a feed point every 4 um along the middle of each strap under a pad, 148 for each rail, and writes them to ``signoff/bumps.toml`` as the sources of the sign-off IR check.
+``scripts/bump_sources.py`` places a feed point every 4 um along the middle of each strap under a pad, 160 for VDD and 168 for VSS, and writes them to ``signoff/bumps.toml`` as the sources of the sign-off IR check.
 ``make signoff`` writes them again from ``final.odb``, and sign-off fails if they differ from the committed file.
 
 Port budgets

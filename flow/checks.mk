@@ -1,6 +1,7 @@
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_ODB ?= $(BUILD)/final.odb
 CHECK_FLOORPLAN ?= $(BUILD)/floorplan.odb
+CHECK_SCAN ?= $(BUILD)/scan.odb
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 CHECK_WORK := build/ownchecks
 OPENROAD_PYTHON := openroad -python -exit -threads 1
@@ -49,6 +50,12 @@ own-check-faults:
 	! $(OPENROAD_PYTHON) scripts/start_utilization.py --odb $(CHECK_FLOORPLAN) \
 	  --doc tests/cases/physical_stale_utilization.rst > $(FAULTS)/utilization.txt 2>&1
 	grep -q "UTILIZATION FAIL: .* states 40.0%" $(FAULTS)/utilization.txt
+	cp $(CHECK_SCAN) $(FAULTS)/scan.odb
+	OUT=$(FAULTS) openroad -no_init -exit -threads 1 -log $(FAULTS)/outline_faults.log tests/cases/outline_faults.tcl > /dev/null
+	! $(OPENROAD_PYTHON) scripts/start_utilization.py --odb $(FAULTS)/outline_wide.odb > $(FAULTS)/outline_wide.txt 2>&1
+	grep -q "UTILIZATION FAIL: .*aspect 6.2% from 1.6" $(FAULTS)/outline_wide.txt
+	! $(OPENROAD_PYTHON) scripts/start_utilization.py --odb $(FAULTS)/outline_loose.odb > $(FAULTS)/outline_loose.txt 2>&1
+	grep -q "UTILIZATION FAIL: .*utilization 1.53 points from 52%" $(FAULTS)/outline_loose.txt
 	python3 scripts/scan_shift.py --netlist tests/cases/scan_chains.v --chains 3 --work $(FAULTS)/chains
 	python3 tests/cases/netlist_faults.py cut-chain --netlist tests/cases/scan_chains.v --out $(FAULTS)/cut_chain.v
 	! python3 scripts/scan_shift.py --netlist $(FAULTS)/cut_chain.v --chains 3 --work $(FAULTS)/cut_chain \

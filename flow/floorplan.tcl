@@ -13,7 +13,7 @@ proc snap {value grid} {
   return [expr {round(ceil($value / $grid - 1e-9)) * $grid}]
 }
 
-# outline: cells with scan flops plus macros at 52%, 1.6 : 1, sides that fit the 50 um bump grid
+# outline: cells with scan flops plus macros at 52%, 1.6 : 1 (Specification, floorplan)
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,33 +25,27 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# The outline is fixed with the RTL (commit 408d893, 15,465 um2 of cells with scan flops): a netlist
+# whose cells differ from that by more than 1% needs a new freeze, not a silently moved outline
+set frozen_cell_area 15465.0
+if {abs($cell_area - $frozen_cell_area) > 0.01 * $frozen_cell_area} {
+  error [format "floorplan: %.0f um2 of cells against the freeze's %.0f um2" $cell_area $frozen_cell_area]
+}
 set target [expr {($cell_area + $macro_area) / 0.52}]
 
-set bump_pitch 50.0
-set bump_reach 10.0
-
-# the die keeps a margin around the core, so that the outermost rails have room for their vias;
-# 2.16 um keeps the rows and the macros' M4 pins on the kit's tracks
+# The die keeps a margin around the core, so that the outermost rails have room for their vias;
+# 2.16 um keeps the rows and the macros' M4 pins on the kit's tracks. The height is rounded to whole
+# 2.16 um (eight rows, 45 M4 tracks), so that rows, M4 pin tracks and the macros flush with the north
+# edge line up, and the width to the 0.054 um placement grid; nothing else moves the outline
 set margin 2.16
-
-proc fits_bumps {side} {
-  set rest [expr {fmod($side + 2 * $::margin, $::bump_pitch)}]
-  return [expr {$rest <= 2 * $::bump_reach}]
-}
-
-# the outline is frozen with the RTL (commit 408d893): the smallest core of 52% utilization near 1.6 : 1
-# whose die fits the bump grid, with a height of whole 2.16 um so that rows, M4 pin tracks and the north
-# macros line up; a later netlist must still fit it
-set width 304.776
-set height 196.560
-if {$width * $height < $target} {
-  error [format "floorplan: %.0f um2 at 52%% no longer fits the frozen core of %.0f um2" $target [expr {$width * $height}]]
-}
-if {![fits_bumps $width] || ![fits_bumps $height]} {
-  error "floorplan: the frozen outline misses the bump grid"
-}
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+set row_step 2.16
+set column_step 0.054
+set height [expr {round(sqrt($target / 1.6) / $row_step) * $row_step}]
+set width [expr {round(1.6 * $height / $column_step) * $column_step}]
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, aspect %.4f" \
+  $cell_area $macro_area $width $height [expr {100 * $utilization}] [expr {$width / $height}]]
 
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

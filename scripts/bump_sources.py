@@ -14,16 +14,20 @@ def fail(message):
     sys.exit(f"bump_sources: {message}")
 
 
-# bumps on a 50 um grid centred on the die, VDD and VSS alternating in both directions
+# Bumps on a 50 um grid centred on the die, VDD and VSS alternating in both directions, as many in each
+# direction as the side holds pitches, rounded: on the 301.536 x 190.080 um die six columns whose outer
+# ones lie 25.768 um inside the west and east edges, and four rows 20.040 um inside the north and south
 def bumps(die, dbu):
     x_low, y_low = die.xMin() / dbu, die.yMin() / dbu
     width, height = die.xMax() / dbu - x_low, die.yMax() / dbu - y_low
-    columns = int(width / PITCH)
-    rows = int(height / PITCH)
-    x0 = x_low + (width - columns * PITCH) / 2
-    y0 = y_low + (height - rows * PITCH) / 2
-    for column in range(columns + 1):
-        for row in range(rows + 1):
+    columns = round(width / PITCH)
+    rows = round(height / PITCH)
+    if columns < 1 or rows < 1:
+        fail(f"a die of {width:.3f} x {height:.3f} um holds no bump")
+    x0 = x_low + (width - (columns - 1) * PITCH) / 2
+    y0 = y_low + (height - (rows - 1) * PITCH) / 2
+    for column in range(columns):
+        for row in range(rows):
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             yield net, x0 + column * PITCH, y0 + row * PITCH
 

@@ -9,11 +9,9 @@ REFERENCE_WIDTH = 256.0
 REFERENCE_HEIGHT = 160.0
 BUS_BAND = (32.0, 78.0)
 CHANNEL = 14.0
-BUMP_PITCH = 50.0
-BUMP_REACH = 10.0
 START_UTILIZATION = 0.52
 PLACED_UTILIZATION = 0.65
-ASPECT = (1.55, 1.65)
+ASPECT = (1.6 * 0.99, 1.6 * 1.01)
 TOP_SIGNAL_LAYER = "M7"
 CHAINS = 17
 
@@ -55,16 +53,12 @@ def expected_side(name):
 
 
 def check_outline(block, um):
-    die = block.getDieArea()
     core = block.getCoreArea()
     core_width = um(core.dx())
     core_height = um(core.dy())
     aspect = core_width / core_height
     if not ASPECT[0] <= aspect <= ASPECT[1]:
-        fail(f"outline: aspect {aspect:.3f} outside {ASPECT[0]} to {ASPECT[1]}")
-    for name, side in (("width", um(die.dx())), ("height", um(die.dy()))):
-        if side % BUMP_PITCH > 2 * BUMP_REACH:
-            fail(f"outline: die {name} {side:.2f} um leaves an edge more than {BUMP_REACH} um from the bump grid")
+        fail(f"outline: aspect {aspect:.3f} outside {ASPECT[0]:.3f} to {ASPECT[1]:.3f}")
     return core_width, core_height
 
 

@@ -3,10 +3,10 @@ import re
 import sys
 from pathlib import Path
 
-START_LIMIT_PCT = 52.0
+START_PCT = 52.0
 TOLERANCE_PCT = 0.5
-BUMP_PITCH = 50.0
-BUMP_REACH = 10.0
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
 
 
 def fail(message):
@@ -64,18 +64,20 @@ def main():
                 placed += 1
     utilization = 100.0 * (cells + macros) / core_area
 
-    die_width = die.dx() / dbu
-    die_height = die.dy() / dbu
-    fits = all(side % BUMP_PITCH <= 2 * BUMP_REACH for side in (die_width, die_height))
-    print(f"utilization: cells {cells:.0f} um2, macros {macros:.0f} um2, core {core.dx() / dbu:.3f} x "
-          f"{core.dy() / dbu:.3f} um ({core_area:.0f} um2), die {die_width:.3f} x {die_height:.3f} um, "
-          f"{'fits' if fits else 'does not fit'} the {BUMP_PITCH:.0f} um bump grid")
+    core_width = core.dx() / dbu
+    core_height = core.dy() / dbu
+    aspect = core_width / core_height
+    print(f"utilization: cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_width:.3f} x {core_height:.3f} um "
+          f"({core_area:.0f} um2, aspect {aspect:.4f}), die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")
     if placed:
         print(f"utilization: note that {placed} logic cells are already placed, so this is not the starting floorplan")
 
-    figure = f"starting utilization {utilization:.1f}%, physical design states {stated:.1f}%, limit {START_LIMIT_PCT:.0f}%"
-    if utilization > START_LIMIT_PCT:
-        fail(f"{figure}, above the limit")
+    figure = (f"starting utilization {utilization:.2f}%, physical design states {stated:.1f}%, "
+              f"aspect {aspect:.4f}, rule {START_PCT:.0f}% and {ASPECT} : 1")
+    if abs(utilization - START_PCT) > TOLERANCE_PCT:
+        fail(f"{figure}, utilization {abs(utilization - START_PCT):.2f} points from {START_PCT:.0f}%")
+    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
+        fail(f"{figure}, aspect {100 * abs(aspect / ASPECT - 1):.1f}% from {ASPECT}")
     if abs(utilization - stated) > TOLERANCE_PCT:
         fail(f"{figure}, {abs(utilization - stated):.1f} points apart")
     print(f"UTILIZATION PASS: {figure}")
