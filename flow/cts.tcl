@@ -119,9 +119,13 @@ proc distance_to {net x y} {
   return [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $::dbu}]
 }
 
-# a macro is clocked with the registers that launch into it. Its clock pin loads a wire of 25 fF, so it gets
-# a buffer of its own beside the pin, fed from the tree net whose arrival plus that buffer's delay comes
-# nearest to the launching registers' latency, among the nets within reach
+# A macro is clocked macro_advance ps (SS) ahead of the registers that launch into it. Its inputs need
+# 50 ps of hold at every corner and a register's clock-to-output at FF is about 20 ps, so a macro clocked
+# with its launching registers took about four hold buffers on each of its 1,766 inputs (run 15: 7,686
+# after the tree). Reads lose nothing, since the macro's output comes 218 ps after its clock. The clock
+# pin loads a wire of 25 fF, so it gets a buffer of its own beside the pin, fed from the tree net whose
+# arrival plus that buffer's delay comes nearest to the target, among the nets within reach
+set macro_advance 80.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reach 60.0
@@ -165,7 +169,7 @@ foreach {pin name} $macro_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
   [$buffer findITerm A] connect [lindex $nearest 1]
-  lappend macro_buffers $pin $buffer [$block findNet $name] [mean $launch] [llength $launch]
+  lappend macro_buffers $pin $buffer [$block findNet $name] [expr {[mean $launch] - $macro_advance}] [llength $launch]
   incr index
 }
 
@@ -206,7 +210,7 @@ foreach {pin buffer root target count} $macro_buffers {
   set inst [$pin getInst]
   set input [[$buffer findITerm A] getNet]
   lassign [$pin getAvgXY] found x y
-  puts [format "cts: %s from %s, %.1f um away; clock pin %.1f ps, launching registers %.1f ps (%d)" \
+  puts [format "cts: %s from %s, %.1f um away; clock pin %.1f ps, target %.1f ps (%d launching registers)" \
     [$inst getName] [$input getName] [distance_to $input $x $y] \
     [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target $count]
 }

@@ -61,7 +61,7 @@ set unchanged {}
 # slew first: run 11's route left 122 pins over Liberty's 320 ps at SS
 repair_design -max_utilization 80
 repair_timing -setup -max_utilization 80 -repair_tns 0 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_utilization 80 -skip_buffer_removal
+with_delay_cells {repair_timing -hold -hold_margin 5 -max_utilization 80 -skip_buffer_removal}
 mend_hold 5
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -45,6 +45,17 @@ proc repair_hold_over_route {spef margin} {
     read_spef -corner $corner ${root}_$corner.spef
   }
   puts "repair_hold_over_route: hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps before repair"
-  repair_timing -hold -hold_margin $margin -max_utilization 75
+  with_delay_cells {repair_timing -hold -hold_margin $margin -max_utilization 75}
   mend_hold [expr {$margin / 2.0}]
+}
+
+# The kit's delay cells (HB1xp67 to HB4xp67) fall under the platform's bar on sub-x1 drives, which is
+# right for logic and slew repair but leaves hold repair only BUFx2, about 10 ps at FF a cell. They are
+# freed for hold repair alone, and barred again afterwards
+proc with_delay_cells {script} {
+  set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  unset_dont_use $cells
+  set status [catch {uplevel 1 $script} message options]
+  set_dont_use $cells
+  return -options $options $message
 }
