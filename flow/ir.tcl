@@ -29,16 +29,16 @@ set pad 16.0
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-set columns [expr {int($die_width / $pitch)}]
-set rows [expr {int($die_height / $pitch)}]
-set x0 [expr {($die_width - $columns * $pitch) / 2}]
-set y0 [expr {($die_height - $rows * $pitch) / 2}]
+set columns [expr {round($die_width / $pitch)}]
+set rows [expr {round($die_height / $pitch)}]
+set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2}]
+set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 set supply 0.63
 
 set files(VDD) [open $reports/bumps_vdd.loc w]
 set files(VSS) [open $reports/bumps_vss.loc w]
-for {set column 0} {$column <= $columns} {incr column} {
-  for {set row 0} {$row <= $rows} {incr row} {
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$x0 + $column * $pitch}]
     set y [expr {$y0 + $row * $pitch}]
     if {($column + $row) % 2 == 0} {
