@@ -3,6 +3,7 @@ Design review
 
 The architecture was reviewed before any design work by reviewers who had no part in it, working concrete cases through it.
 Findings R1 to R12 come from that review, and S1 to S5 from a later review of the same design, whose fixes are stated in the Interface document.
+P1 to P8 come from a review of the floorplan and power grid at the 52% outline, which worked the changed plan's cases with the kit's LEFs and a resistive model of the M8 and M9 mesh fitted to run 15's IR figures (within 10%).
 Bench runs are named by their plusargs.
 
 .. list-table::
@@ -57,8 +58,8 @@ Bench runs are named by their plusargs.
    * - R9
      - With VDD and VSS bumps alternating on the 50 um grid, each rail's bumps are 70.7 um apart. A sheet model fitted to a drop measured on this kit gave about 2.6% at the block's floor of 1.05 W/mm2 from macros and bus, against 2.4% at power-virus load, and more under the north-edge macros.
      - serious
-     - The bump pattern is kept. M8 and M9 are wide power straps over most of both layers, bump rows and columns lie within 10 um of every die edge, and an IR run on the placed design checks the grid before the outline is frozen.
-     - early IR run on the placed design (run 04), then signoff's IR check at power-virus load, fed at the bump pads, with ``make check-ir-margin`` and ``make check-clock-drop`` on its results; the last three are still to be run on a routed design
+     - The bump pattern is kept. M8 and M9 are wide power straps over most of both layers, and each rail is fed at the M9 straps under its bumps' pads. A rule that put a bump row and column within 10 um of every die edge is dropped with the 52% outline, because run 15 measured 1.37% (VDD) and 1.26% (VSS) with it, and P3 finds the longer reach to the edges within the limit.
+     - signoff's IR check at power-virus load, fed at the bump pads, with ``make check-ir-margin`` and ``make check-clock-drop`` on its results: all three on run 15's outline (1.37%, 1.26%, the clock-tree drop failing at 2.92%); none yet on a routed design of the 52% outline, which has only the estimated IR run on its placed design (``make ir``)
    * - R10
      - The combining store's macro group covered part of the back-substitution region, leaving about 630 um2 of rows for 1,167 um2 of cells in a strip that was also a factor macro's pin channel.
      - serious
@@ -99,3 +100,43 @@ Bench runs are named by their plusargs.
      - serious
      - Writes go to the registers, and a write to ``COMMIT`` copies them into the holding register, which stays unchanged while the transfer is pending. A second ``COMMIT`` while pending has no effect and returns ``PSLVERR``.
      - ``+test=config``: writes and a second ``COMMIT`` while a transfer is pending
+   * - P1
+     - The combining store's 14 um channel served 2,084 pins on every M4 track of four 46.8 um edges, against 1,952 M4 tracks in the channel, and about 434 vertical tracks left its south mouth for 1,024 read bits. A capture flop for every read bit needed 149 um2 of cells where the rows in front of one data group held 122 um2.
+     - serious
+     - The two columns stand at x 154 and 235 of the reference core, so the channel is 27.6 um wide. F2's back then lies 14.7 um from W0 and W2.
+     - floorplan stage (``flow/floorplan.tcl``) and the CI floorplan check; not yet in a routed design
+   * - P2
+     - 512 crossing-bus tracks on M6 must be clear across the whole width. Outside the band 1,737 M6 tracks are free after the straps, but the combining store's pin groups take 750 of the northern ones for their escape over the macros.
+     - minor
+     - The count holds, with 1,225 tracks spare. The pin placement spreads the bus over the free tracks outside the band, and no M6 strap outside the band is shorter than the core.
+     - global route overflow and detailed route of each run
+   * - P3
+     - The bumps' outer rows lie 20 um inside the north and south edges and the outer columns 26 um inside the west and east edges. The model gave 0.8 to 0.9% under the north-edge macros, at most 0.7% at the east edge, and 1.7 to 1.9% per rail at the corners that lack a bump of their own rail, against 2.4%.
+     - minor
+     - None for the per-rail target. The outline had never had an IR run, so one is required on the placed design of the 52% outline before routing.
+     - ``make ir`` on the placed design (estimated activity, 377 mW: VDD 5.97%, VSS 7.21%, against 6.74% and 7.83% for run 14's outline on the same estimate); signoff's IR check on a routed design is still to run
+   * - P4
+     - The QR band is 5,942 um2 for 6,401 um2 of QR engine, so a region that held the rotator and boundary unit (4,602 um2) in it would start at 77.5%. The clock-tree limit of 2% at 1.25 times the power is VDD drop plus VSS rise, and in the model it fails over about a third of the free area, in the band, the back-substitution and the north-west corner.
+     - serious
+     - The arithmetic is not fenced. The denser straps must follow the arithmetic where the placer puts it, and clock buffers must stay out of the rows of highest current density or get local straps. Neither is in the flow yet.
+     - ``make check-clock-drop`` on sign-off's IR results; open, see ``signoff/pending``
+   * - P5
+     - The crossing-bus stages' regions cover the west and east strips over the whole height, which would leave the estimate ingress 118% dense if the regions were exclusive.
+     - none
+     - The regions are inclusive: they hold the bus stages in, and other cells may share the strips. The plan states this.
+     - ``flow/floorplan.tcl`` (region type), read
+   * - P6
+     - The plan put the half-pitch straps over the QR band, but the grid draws the M5 ones over the band's width for the whole core height and the M6 ones over its height for the whole width.
+     - minor
+     - The Physical design document states the straps as drawn.
+     - ``flow/pdn.tcl``, read
+   * - P7
+     - The 14 um channel was justified by tap cells, but the kit's tap placement puts end caps at both ends of every row segment and taps every 25 um, so narrow rows also get taps.
+     - minor
+     - The channel width rests on pin escape and on rows for the cells in front of the pins. Which narrow rows get taps in this flow was not checked.
+     - none yet
+   * - P8
+     - The M8 and M9 straps (1.6 um at 5.2 um) leave exactly the kit's 1.0 um minimum spacing for wide metal.
+     - minor
+     - The spacing is stated as 1.0 um, so that a change of width is seen to break it.
+     - signoff's DRC, which passed on run 15

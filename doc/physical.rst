@@ -126,7 +126,7 @@ The factor store starts at x 74 of the reference core, or further west where the
 A gap narrower than 14 um between a macro's back and a neighbour or the core edge is covered by a placement blockage.
 Rows stop 1.08 um beside and 0.54 um above and below each macro.
 
-The crossing bus stages are held in regions: ``u_fh_west`` in the west strip (x 0 to 20 of the reference core) and ``u_fh_east`` in the east strip (x 236 to 256).
+The crossing bus stages are held in inclusive regions: ``u_fh_west`` in the west strip (x 0 to 20 of the reference core) and ``u_fh_east`` in the east strip (x 236 to 256). Other cells may share the strips.
 The other units are placed freely, and the pins and macros pull them to the places of the reference core.
 
 Pins
@@ -184,12 +184,12 @@ Power grid
      -
      - 0.54
    * - M5
-     - vertical straps; half pitch over the QR band's width
+     - vertical straps; half pitch over the QR band's width (x 20 to 136 of the reference core), for the whole core height
      - 0.12
      - 0.072
      - 5.4 (2.7)
    * - M6
-     - horizontal straps; half pitch over the QR band's height
+     - horizontal straps; half pitch over the QR band's height (y 36 to 74 of the reference core), for the whole core width
      - 0.288
      - 0.096
      - 5.4 (2.7)
@@ -213,7 +213,7 @@ M5 and M6 use the kit's pitch of 5.4 um.
 Over the QR band (x 20 to 136, y 36 to 74 of the reference core) a second set of M5 and M6 straps lies midway between them.
 The straps are drawn from edge to edge, so the added M5 straps run the whole height of the core and the added M6 straps its whole width.
 No crossing-bus pin lies in the band's height, so the added M6 straps take no bus track.
-M8 and M9 carry power only, and their straps are as wide as the layer's spacing table allows at 1 um of spacing.
+M8 and M9 carry power only, and their straps (1.6 um at a 5.2 um pitch) are as wide as the layer's spacing table allows at its 1.0 um minimum spacing for wide metal.
 The core's M5 straps run across every macro and are joined by vias to the macro's M4 supply pins.
 The core grid draws no via inside a macro's halo in the grid generator, which is 0.5 um on every side.
 The floorplan keeps rows to 0.54 um of a macro's top and bottom edges, so the rails of the row nearest a macro lie outside that halo and get their M2 to M5 vias where the M5 straps cross them.
