@@ -1,0 +1,132 @@
+Outline at 52%, macros clocked ahead, delay cells for hold (in progress)
+=======================================================================
+
+Run 17 is the first on the outline of the requirements: a core of 297.216 x 185.760 um at 51.94% starting utilization and 1.600 : 1, in a die of 301.536 x 190.080 um (57,316 um2, against run 15's 62,091 um2), with the bumps on the 50 um grid centred on the die (commit 0dadc08).
+It also carries two changes to the clock tree and hold repair (commit 88062b1):
+
+- each macro's clock buffer is fed from the tree net whose arrival comes nearest to 80 ps (SS) ahead of the registers that launch into the macro, where it was at their mean latency;
+- the kit's delay cells HB1xp67 to HB4xp67 are allowed during hold repair only.
+
+The cause was read from the kit: the macros need 50 ps of hold at every corner on their inputs, and a register's clock-to-output at FF is about 20 ps, so a macro clocked with its launching registers needed about four BUFx2 on each of its 1,766 inputs.
+Its reads lose nothing, because read data leaves a macro 218 ps after its clock.
+
+The build folder of run 16 was lost, so run 17 started from an empty one (``/var/cache``, linked as ``build``) with ``make place THREADS=8`` and then ``make groute THREADS=8``, ``make route``, the ECO plan and the ECO stage in one chain.
+
+Stages to the global route
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Result
+     - Run 15
+   * - synthesis, scan
+     - 109 s, 12 s
+     - 15,431.7 um2 of cells with scan flops (freeze: 15,465 um2)
+     -
+   * - floorplan, grid, pins
+     - 11 s, 121 s, 10 s
+     - 51.94%, aspect 1.6000; the floorplan and utilization checks pass
+     - 47.9%, aspect 1.551
+   * - global placement
+     - 1,146 s
+     -
+     - 1,096 s
+   * - detailed placement
+     - 82 s
+     - setup -4.37 ps (TNS -0.005 ns)
+     - +3.74 ps
+   * - clock tree
+     - 484 s
+     - 104 leaf buffers moved, 132 leaf nets split, 1,164 delay buffers; setup skew 284.6 ps; the eleven macro clock pins within -20 to +32 ps of their targets
+     - 1,329 delay buffers, 281.9 ps
+   * - repair after the tree
+     - 562 s
+     - hold -87.9 ps before repair, 2,109 hold buffers; setup -17.0 ps (TNS -0.18 ns), hold -7.5 ps (TNS -0.06 ns) on estimated wires after legalization
+     - -74.6 ps before, 7,686 hold buffers; -33.5 ps and -25.7 ps after
+   * - global route with repair
+     - 628 s
+     - no overflow; hold -15.9 ps before its hold repair, 34 hold buffers; after repair setup -7.78 ps (TNS -0.034 ns), hold +5.16 ps at FF, 30,255 um2
+     - -46.9 ps before, 347 buffers; +0.45 ps and -6.28 ps after
+
+Hold repair after the tree and on the global route added 2,143 buffers, against run 15's 8,033 and run 16's 1,939 at the global route alone.
+The two changes went in together, so their shares of that are not separated.
+The tree itself is unchanged: its setup skew is still about 285 ps, and 1,164 delay buffers balance its branches.
+
+An IR estimate on the placed design (``flow/ir.tcl``: a quarter of the inputs toggling, 377 mW, far above the workload's 110 mW) read 5.97% on VDD and 7.21% on VSS.
+Run 14's outline read 6.74% and 7.83% on the same estimate.
+Its worst cells lie in the apply lanes (``u_apply/g_lane[1]``), east of the sample buffer, and in the north-west, where the estimate ingress and back-substitution sit (``scripts/drop_map.py`` on the estimate's voltage files).
+
+Detailed route
+--------------
+
+The detailed route runs on 14 threads.
+The router's own lines place the memory in its first pass over the die, not in its setup: 1.6 GB at the end of pin access, 3.6 GB at the start of detailed routing, then 19.4 GB at 10% of the first pass, 30.4 GB at 20%, 35.3 GB at 30%, a peak of 45.1 GB at 80%, and 36.2 GB at the pass's end.
+With the other work on the machine about 20 GB went to swap.
+Memory that grows with the windows routed so far and falls back before the pass ends points at the router's windows in flight or at the allocator's per-thread arenas, not at the design's own data (3.6 GB).
+
+The first pass over the die left 45,348 violations (run 16: 42,025) in 32.6 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - vias
+   * - end-of-line keep-out
+     - 10,083
+     - 1,223
+     - 3,374
+     - 707
+     - 294
+     - 27
+     -
+   * - recheck
+     - 5,272
+     - 3,455
+     - 1,359
+     - 467
+     - 126
+     - 15
+     -
+   * - metal spacing
+     - 760
+     - 2,838
+     - 2,067
+     - 712
+     - 272
+     - 28
+     - 151 on M1
+   * - short
+     - 2,220
+     - 779
+     - 2,122
+     - 944
+     - 598
+     - 42
+     - 300
+   * - end of line
+     - 1,628
+     - 329
+     - 646
+     - 108
+     - 55
+     - 8
+     -
+   * - cut spacing
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,315 (V3 937, V4 1,100, V5 228, V6 50)
+
+M2 holds 44% of them, most of them end-of-line keep-outs beside the cells' pins, and M4 a fifth.
