@@ -50,8 +50,9 @@ $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(KIT)
 $(BUILD)/io.odb: $(BUILD)/pdn.odb flow/io.tcl $(KIT)
 	$(call TIME,io) $(OPENROAD) -log $(BUILD)/logs/io.log flow/io.tcl > /dev/null
 
-$(BUILD)/global.odb: $(BUILD)/io.odb flow/global_place.tcl flow/constraints.tcl $(SDC_FUNC) $(KIT)
-	$(call TIME,global) $(OPENROAD) -log $(BUILD)/logs/global.log flow/global_place.tcl > /dev/null
+GLOBAL_PLACE_TCL ?= flow/global_place.tcl
+$(BUILD)/global.odb: $(BUILD)/io.odb $(GLOBAL_PLACE_TCL) flow/global_place.tcl flow/constraints.tcl $(SDC_FUNC) $(KIT)
+	$(call TIME,global) $(OPENROAD) -log $(BUILD)/logs/global.log $(GLOBAL_PLACE_TCL) > /dev/null
 
 $(BUILD)/placed.odb: $(BUILD)/global.odb flow/detail_place.tcl flow/constraints.tcl $(SDC_FUNC) $(KIT)
 	$(call TIME,place) $(OPENROAD) -log $(BUILD)/logs/place.log flow/detail_place.tcl > /dev/null
@@ -109,8 +110,9 @@ early: $(BUILD)/global.odb
 ci-flow: ci-place early
 
 # the flow runs beside the function checks, since global placement uses few cores
+# CI builds in a folder of its own, since its global placement is not timing-driven
 ci: model-test unit-test
-	$(MAKE) -j 2 function ci-flow
+	$(MAKE) -j 2 function ci-flow BUILD=build/ci/$(DESIGN) GLOBAL_PLACE_TCL=flow/ci_global_place.tcl
 
 # sign-off
 .PHONY: signoff signoff-run
