@@ -1,5 +1,5 @@
-Macro stack gap and spread leaf nets (in progress)
-==================================================
+Macro stack gap and spread leaf nets
+====================================
 
 Run 16 takes the two changes that run 15 led to through the flow: the lower combining-store pair 0.096 um below the upper one (commit 04c84ce), and the tree stage's ``spread_leaf_nets`` (commit ccc53f8).
 It started from run 15's synthesis and scan netlist, whose inputs are unchanged, in a build folder of its own.
@@ -51,3 +51,5 @@ Detailed route
 
 The first pass over the whole die left 42,025 violations (run 15: 41,091) and the second 8,200 (run 15: 8,507), in 27.6 and 38.8 min (run 15: 26.5 and 38.9 min).
 The stage was in its first repair pass when this record was written, and its ECO and sign-off had not started.
+
+The machine stopped during the first repair pass, and the build folder was lost with it, so run 16 has no routed design. Run 17 carries both of its changes on the 52% outline.

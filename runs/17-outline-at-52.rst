@@ -1,5 +1,5 @@
-Outline at 52%, macros clocked ahead, delay cells for hold (in progress)
-=======================================================================
+Outline at 52%, macros clocked ahead, delay cells for hold
+==========================================================
 
 Run 17 is the first on the outline of the requirements: a core of 297.216 x 185.760 um at 51.94% starting utilization and 1.600 : 1, in a die of 301.536 x 190.080 um (57,316 um2, against run 15's 62,091 um2), with the bumps on the 50 um grid centred on the die (commit 0dadc08).
 It also carries two changes to the clock tree and hold repair (commit 88062b1):
@@ -130,3 +130,38 @@ The first pass over the die left 45,348 violations (run 16: 42,025) in 32.6 min:
      - 2,315 (V3 937, V4 1,100, V5 228, V6 50)
 
 M2 holds 44% of them, most of them end-of-line keep-outs beside the cells' pins, and M4 a fifth.
+
+The route ended in 8,096 s (2 h 15 min) at a peak of 47.9 GB with swap in use (``/usr/bin/time``), against run 15's 6,928 s and 47.8 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Violations
+     - Time
+     - Router's memory at its end (peak)
+     - Run 15
+   * - first pass over the die
+     - 45,348
+     - 32.6 min
+     - 36.2 GB (46.0 GB)
+     - 40,664
+   * - second pass over the die
+     - 9,212
+     - 43.9 min
+     - 43.9 GB (46.8 GB)
+     - 8,686
+   * - repair passes 1 to 5
+     - 1,205, 488, 212, 133, 92
+     - 20.5, 9.8, 8.2, 6.8, 5.3 min
+     - 40.5 GB
+     - 941, 298, ..., 109
+
+The 92 left lie on M3 to M6, 40 of them on M6 (19 shorts and 15 end-of-line keep-outs) and 32 on M5; they were not traced.
+The extracted routed design reads setup -18.10 ps and hold -2.71 ps at FF, with one slew over 320 ps (``place13185/A``, 423.2 ps); wire length is 1,092,324 um.
+The ECO stage did not run in this session, so the design has no ECO, fill, GDS or sign-off yet; its ``routed.odb`` is kept in the build folder for the next stage.
+
+Router memory probes
+--------------------
+
+With the machine free, the router was started again on the same ``groute.odb`` and stopped at 10% of its first pass, to compare memory against the route's own 19.4 GB at that point on 14 threads (probe ``drt_mem.sh``, not part of the flow).

@@ -150,10 +150,19 @@ Runs
      - 30,833 with the macros, after the ECO
    * - 16 macro stack gap, spread leaf nets
      - 04c84ce (stages to the global route at THREADS=3)
-     - detailed route, running
+     - detailed route; lost with the build folder in its first repair pass
      - -2.70 at global route
      - -0.003 at global route
      - -29.0 at global route
      - 0
      - 42,025 router violations after the first pass over the die, 8,200 after the second
      - 30,885 with the macros, at global route
+   * - 17 outline at 52%, macros clocked ahead, delay cells for hold
+     - 88062b1
+     - detailed route; ECO and sign-off not yet run
+     - -7.78 at global route, -18.10 extracted
+     - -0.034 at global route
+     - +5.16 at global route, -2.71 extracted
+     - 0
+     - 45,348 router violations after the first pass over the die, 9,212 after the second, 92 after five repair passes
+     - 30,255 with the macros, at global route

@@ -9,7 +9,7 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 ## Targets and results
 
 The block now stands on the outline of the requirements: a core of 297.216 x 185.760 um at 51.9% starting utilization and 1.6 : 1, in a die of 301.536 x 190.080 um (57,316 um2), from commit 0dadc08.
-Run 17 (`runs/17-outline-at-52.rst`) carries that outline, and the flow of commit 88062b1, from an empty build folder through the global route; its detailed route was running when this was written, and no sign-off has been made on it.
+Run 17 (`runs/17-outline-at-52.rst`) carries that outline, and the flow of commit 88062b1, from an empty build folder through the detailed route; its ECO stage and sign-off have not run.
 Sign-off figures are still those of run 15 on the earlier outline (core 304.776 x 196.560 um, die 62,091 um2): the whole `signoff run` on its final design (`runs/15-flow-to-sign-off.rst`, `runs/signoff.csv` as that run recorded it), which gave `SIGNOFF FAIL`, with 23 checks passing and routing, slack, electrical and clocks open.
 Each row names its run.
 The picture is run 15's design after the ECO stage, with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the macros are the light blue blocks, the crossing bus runs east to west across them on M6, and the dense bands between the macro columns are the routes to their pin edges. `doc/placed.png` is the unit map of run 04's placed design.
@@ -24,7 +24,7 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | setup after detailed placement | 0 | -4.37 ps (TNS -0.005 ns) | run 17 |
 | clock tree at SS | balanced | setup skew 284.6 ps on estimated wires after the tree, with 1,164 delay buffers balancing its branches | run 17 |
 | global-route overflow | 0 | 0 | run 17 |
-| detailed route | no violation | run 17: 45,348 router violations after the first pass over the die, at up to 45.1 GB on 14 threads, still routing; run 15: 2 after the ECO route, both M4 spacings at the abutted combining-store macros, which now stand two M4 tracks apart | runs 17, 15 |
+| detailed route | no violation | run 17: 45,348 router violations after the first pass over the die, 9,212 after the second, 92 after five repair passes (2 h 15 min on 14 threads, 47.9 GB with swap); extracted, setup -18.10 ps and hold -2.71 ps; its ECO stage has not run. Run 15: 2 after the ECO route, both M4 spacings at the abutted combining-store macros, which now stand two M4 tracks apart | runs 17, 15 |
 | LVS and DRC | clean | pass: 0 shorts, 0 of 124,767 nets open; the deck's rule items pass on its 131 windows | run 15, sign-off |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
@@ -63,9 +63,9 @@ Closed:
 - the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; on run 15's final design all passed but the clock-tree drop.
 
 Open:
-- sign-off on the 52% outline: run 17 is in its detailed route, with its ECO stage and `make signoff` still to come, so the die-area goal stays in `signoff/pending` with run 15's 62,091 um2;
+- sign-off on the 52% outline: run 17 is routed, with its ECO stage and `make signoff` still to come, so the die-area goal stays in `signoff/pending` with run 15's 62,091 um2;
 - route: the detailed route's first pass leaves over 40,000 violations on a global route with no overflow, 44% of them on M2, most of them end-of-line keep-outs at cell pins, and a fifth on M4 (run 17); run 15 converged to 2 violations only after its ECO route's repair passes;
-- the detailed router's memory: 45.1 GB on 14 threads in run 17's first pass, against the machine's 47 GB, so it works only with swap; the memory grows with the windows routed in the pass, from 3.6 GB at its start;
+- the detailed router's memory: a peak of 47.9 GB on 14 threads in run 17, against the machine's 47 GB, so it works only with swap; the memory grows with the windows routed in a pass, from 3.6 GB at the first pass's start (probes in the run record);
 - the combining store's 14 um channel is short of M4 tracks and rows for its 2,084 pins (P1); a floorplan with a 27.6 um channel is ready for the next run and has not been placed or routed;
 - clock tree: setup skew about 285 ps after the tree, balanced by about 1,200 delay buffers; clock slew up to 219.8 ps at TT against 60 on run 15's design, where leaf nets were routed as signal nets (the tree stage's leaf spread, commit ccc53f8, is in run 17);
 - clock-tree drop: 2.92% against 2% at run 15's worst clock buffer; the review finds the limit at risk over a third of the area (P4), and the arithmetic is not under the half-pitch straps, since the units are not fenced;
