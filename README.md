@@ -66,7 +66,7 @@ Open:
 - sign-off on the 52% outline: run 17 is routed, with its ECO stage and `make signoff` still to come, so the die-area goal stays in `signoff/pending` with run 15's 62,091 um2;
 - route: the detailed route's first pass leaves over 40,000 violations on a global route with no overflow, 44% of them on M2, most of them end-of-line keep-outs at cell pins, and a fifth on M4 (run 17); run 15 converged to 2 violations only after its ECO route's repair passes;
 - the detailed router's memory: a peak of 47.9 GB on 14 threads in run 17, against the machine's 47 GB, so it works only with swap; the memory grows with the windows routed in a pass, from 3.6 GB at the first pass's start (probes in the run record);
-- the combining store's 14 um channel is short of M4 tracks and rows for its 2,084 pins (P1); a floorplan with a 27.6 um channel is ready for the next run and has not been placed or routed;
+- the combining store's 14 um channel is short of M4 tracks and rows for its 2,084 pins (P1); a floorplan with a 27.6 um channel was drawn in a trial and goes into the flow after run 17's sign-off, whose inputs it would change;
 - clock tree: setup skew about 285 ps after the tree, balanced by about 1,200 delay buffers; clock slew up to 219.8 ps at TT against 60 on run 15's design, where leaf nets were routed as signal nets (the tree stage's leaf spread, commit ccc53f8, is in run 17);
 - clock-tree drop: 2.92% against 2% at run 15's worst clock buffer; the review finds the limit at risk over a third of the area (P4), and the arithmetic is not under the half-pitch straps, since the units are not fenced;
 - hold: -2.3 ps on one scan shift path, and 16 slews over 320 ps, worst on the W write path (run 15);
