@@ -184,3 +184,94 @@ Port drivers and loads
 
 The block's port budgets assume the input drivers and output loads given in the Physical design document.
 A weaker driver or a heavier load than assumed uses up part of the budget, and the SoC must time that port again with its own values.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final design, which the flow's finish stage writes (``final.odb``, ``final.def``, ``final.v``, ``final.spef``) and its GDS stage streams (``final.gds``).
+They are placed in ``views/`` of the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - GDS
+     - ``itzehoe_mmse.gds``
+     - KLayout, streamed from ``final.def`` with the kit's cell layouts merged in
+   * - LEF abstract
+     - ``itzehoe_mmse.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session of ``flow/views.tcl``
+   * - Liberty at SS
+     - ``itzehoe_mmse_slow.lib``
+     - ``write_timing_model`` in the SS session of ``flow/views.tcl``
+   * - Liberty at FF
+     - ``itzehoe_mmse_fast.lib``
+     - ``write_timing_model`` in the FF session of ``flow/views.tcl``
+   * - netlist
+     - ``itzehoe_mmse.v``
+     - the finish stage, without fill, decap and tap cells
+   * - SPEF
+     - ``itzehoe_mmse.spef``
+     - the finish stage, extracted with the kit's RC rules
+   * - SDC, operation
+     - ``itzehoe_mmse_func.sdc``
+     - ``write_sdc`` in ``flow/view_constraints.tcl``
+   * - SDC, scan shift
+     - ``itzehoe_mmse_shift.sdc``
+     - ``write_sdc`` in ``flow/view_constraints.tcl``
+
+Each Liberty view is written in a session that reads one corner only, because with both corners loaded the FF model would take the SS clock-to-output delays.
+The models carry the operating constraints with the extracted parasitics, but without the port drivers, since the integrating level brings its own.
+Scan shift is not modelled.
+The macros have a typical view only, which both corners read.
+``write_timing_model`` gives the supply ports ``VDD`` and ``VSS`` plain input pins without timing arcs.
+
+The SDC views are the constraints of each mode as the final design is timed with them, at both corners with the SPEF.
+The port budgets of ``constraints/func.sdc`` and ``constraints/shift.sdc`` refer to the mean clock arrival at the registers, and ``write_sdc`` resolves each of them to the register clock pin that was chosen for it, so the views need no script of their own.
+They keep the port drivers and loads that the budgets assume.
+The ports are listed bit by bit.
+
+The kit has no layout of the fakeram macros, so their cells are empty in the GDS.
+
+Read check
+----------
+
+``make views-check`` reads every view back once with the tools of the integrating level, and ``make signoff`` runs it after the views are built.
+It fails when a read fails, when a reader warns, or when a view is empty or disagrees with the others.
+Each read prints one line of counts (``views:``), and ``VIEWS PASS`` closes a good run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Checked
+   * - LEF abstract
+     - OpenROAD, after the kit's technology LEF
+     - one macro of class ``BLOCK`` named ``itzehoe_mmse`` with a size, every pin with a shape, supply pins present
+   * - Liberty at SS and FF
+     - OpenROAD (OpenSTA)
+     - the cell exists, its signal and supply pins are exactly the LEF's, it has timing arcs
+   * - netlist
+     - OpenROAD, linked against the kit's LEF and SS Liberty and the macros' views
+     - the link completes, cells and macros are present, the ports are exactly the LEF's signal pins in name and direction
+   * - SPEF
+     - OpenROAD, ``read_spef`` on the linked netlist
+     - every name is found, no net is partly annotated, and a driver without parasitics is the only terminal of its net (an unread input, for example), since such a net has no wire
+   * - SDC of each mode
+     - OpenROAD, on the linked netlist, one session a mode
+     - no error or warning (so every object is found), at least one clock, and ``check_setup`` finds no port without a delay, no register with no clock or with two, no combinational loop and no stray generated clock
+   * - GDS
+     - KLayout
+     - one top cell ``itzehoe_mmse``, whose box equals the LEF abstract's die, no empty cell but the macros, and as many logic cells and macros placed as the netlist has
+
+OpenSTA keeps one set of constraints in a session, so the netlist is read again to carry each mode's SDC.
+The endpoints that a mode leaves unconstrained are counted and printed, but not judged, because timing coverage belongs to sign-off.
+
+The read check does not compare timing.
+It leaves out the Liberty delays against a timing run on the netlist and SPEF, the parasitic values, and the SDC views against the committed constraints.
+It does not compare the LEF pins' shapes, layers and obstructions with the GDS, nor run DRC, LVS or equivalence on the views, which sign-off does on the final design.
+
+``make views-check-faults`` plants six faults in copies of the views and requires each to fail the check for its own reason: a netlist, a SPEF and a GDS cut to half their length, a SPEF without its first net, a LEF abstract 310 um wide, and an operating SDC whose first reference pin names no register.

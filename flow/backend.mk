@@ -11,7 +11,7 @@ export ROUTE_SETUP_FLOOR ROUTE_REPAIR_PASSES ECO_REPAIR_PASSES
 STAGE = $(call TIME,$(1)) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2) > $(BUILD)/logs/$(1).out 2>&1 \
   || (grep -E '^Error|ERROR' $(BUILD)/logs/$(1).out; exit 1)
 
-.PHONY: stitch cts cts-repair groute route eco finish gds views
+.PHONY: stitch cts cts-repair groute route eco finish gds views views-check views-check-faults
 
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
@@ -21,7 +21,8 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
+VIEWS := $(BUILD)/views
+views: $(foreach view,.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc,$(VIEWS)/$(DESIGN)$(view))
 
 $(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/stitch.tcl flow/constraints.tcl $(SDC_FUNC) $(KIT) | $(BUILD)/logs
 	$(call STAGE,stitch,flow/stitch.tcl)
@@ -85,8 +86,75 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > logs/stream.log 2>&1 || (grep -E 'ERROR|Error' logs/stream.log; exit 1)
 
-$(BUILD)/views/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl $(VIEW_KIT)
+$(VIEWS):
+	mkdir -p $@
+
+# the slow session writes the abstract too
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN).lef &: $(BUILD)/final.odb flow/views.tcl $(VIEW_KIT) | $(VIEWS)
 	env VIEW_CORNER=slow $(call STAGE,views_slow,flow/views.tcl)
 
-$(BUILD)/views/$(DESIGN)_fast.lib: $(BUILD)/final.odb flow/views.tcl $(VIEW_KIT)
+$(VIEWS)/$(DESIGN)_fast.lib: $(BUILD)/final.odb flow/views.tcl $(VIEW_KIT) | $(VIEWS)
 	env VIEW_CORNER=fast $(call STAGE,views_fast,flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.odb flow/view_constraints.tcl constraints/%.sdc $(CORNER_KIT) | $(VIEWS)
+	env SDC=constraints/$*.sdc VIEW_MODE=$* $(call STAGE,views_$*,flow/view_constraints.tcl)
+
+# netlist and SPEF are written by the finish stage with the database
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb | $(VIEWS)
+	cp $(BUILD)/final.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb | $(VIEWS)
+	cp $(BUILD)/final.spef $@
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds | $(VIEWS)
+	cp $< $@
+
+VIEWS_OPENROAD := openroad -no_init -exit -threads 1
+
+# each view read back once by the tools of the integrating level, $(1) the folder of views and $(2) the logs' name;
+# OpenSTA holds one set of constraints a session, so each mode's SDC is read in a session of its own
+READ_VIEWS = rm -f $(BUILD)/logs/$(2).summary; \
+  env VIEWS=$(1) VIEWS_SUMMARY=$(BUILD)/logs/$(2).summary $(VIEWS_OPENROAD) -log $(BUILD)/logs/$(2).log flow/check_views.tcl \
+    > $(BUILD)/logs/$(2).out 2>&1; status=$$?; grep -E '^(views:|VIEWS|Error|\[ERROR)' $(BUILD)/logs/$(2).out; [ $$status -eq 0 ] \
+  && $(PYTHON_EXE) scripts/check_gds.py --gds $(1)/$(DESIGN).gds --top $(DESIGN) --summary $(BUILD)/logs/$(2).summary \
+  && for mode in func shift; do \
+    env VIEWS=$(1) VIEW_MODE=$$mode $(VIEWS_OPENROAD) -log $(BUILD)/logs/$(2)_$$mode.log flow/check_view_sdc.tcl \
+      > $(BUILD)/logs/$(2)_$$mode.out 2>&1; status=$$?; grep -E '^(views:|VIEWS|Error|\[ERROR)' $(BUILD)/logs/$(2)_$$mode.out; \
+    [ $$status -eq 0 ] || exit 1; \
+  done && echo "VIEWS PASS: $(1)"
+
+views-check: views | $(BUILD)/logs
+	$(call READ_VIEWS,$(VIEWS),views_check)
+
+# the read check must fail on each planted fault, and for the reason planted
+VIEW_FAULTS := $(BUILD)/view_faults
+
+# $(1) a copy of the views, linked but for the view $(2), which is cut to half its length
+CUT_VIEW = rm -rf $(VIEW_FAULTS)/$(1); mkdir -p $(VIEW_FAULTS)/$(1); \
+  for view in $(VIEWS)/*; do ln -s $(abspath $(VIEWS))/$$(basename $$view) $(VIEW_FAULTS)/$(1)/; done; \
+  rm $(VIEW_FAULTS)/$(1)/$(2); head -c $$(( $$(stat -c %s $(VIEWS)/$(2)) / 2 )) $(VIEWS)/$(2) > $(VIEW_FAULTS)/$(1)/$(2)
+
+views-check-faults: views | $(BUILD)/logs
+	$(call CUT_VIEW,short_netlist,$(DESIGN).v)
+	! ( $(call READ_VIEWS,$(VIEW_FAULTS)/short_netlist,faults_short_netlist) ) > $(VIEW_FAULTS)/short_netlist.txt
+	grep -q "VIEWS FAIL: netlist: " $(VIEW_FAULTS)/short_netlist.txt
+	$(call CUT_VIEW,short_spef,$(DESIGN).spef)
+	! ( $(call READ_VIEWS,$(VIEW_FAULTS)/short_spef,faults_short_spef) ) > $(VIEW_FAULTS)/short_spef.txt
+	grep -q "VIEWS FAIL: spef: " $(VIEW_FAULTS)/short_spef.txt
+	$(call CUT_VIEW,spef_net_left_out,$(DESIGN).spef)
+	awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' $(VIEWS)/$(DESIGN).spef \
+	  > $(VIEW_FAULTS)/spef_net_left_out/$(DESIGN).spef
+	! ( $(call READ_VIEWS,$(VIEW_FAULTS)/spef_net_left_out,faults_spef_net_left_out) ) > $(VIEW_FAULTS)/spef_net_left_out.txt
+	grep -q "VIEWS FAIL: spef: net .* has loads and no parasitics" $(VIEW_FAULTS)/spef_net_left_out.txt
+	$(call CUT_VIEW,short_gds,$(DESIGN).gds)
+	! ( $(call READ_VIEWS,$(VIEW_FAULTS)/short_gds,faults_short_gds) ) > $(VIEW_FAULTS)/short_gds.txt
+	grep -q "VIEWS FAIL: KLayout cannot read" $(VIEW_FAULTS)/short_gds.txt
+	$(call CUT_VIEW,wide_lef,$(DESIGN).lef)
+	sed -E 's/^(  SIZE )[0-9.]+/\1310.000/' $(VIEWS)/$(DESIGN).lef > $(VIEW_FAULTS)/wide_lef/$(DESIGN).lef
+	! ( $(call READ_VIEWS,$(VIEW_FAULTS)/wide_lef,faults_wide_lef) ) > $(VIEW_FAULTS)/wide_lef.txt
+	grep -q "VIEWS FAIL: .* the LEF abstract's die is (0,0;310,190.08) um" $(VIEW_FAULTS)/wide_lef.txt
+	$(call CUT_VIEW,stale_sdc,$(DESIGN)_func.sdc)
+	sed '0,/_reg\/CLK/s//_reg_gone\/CLK/' $(VIEWS)/$(DESIGN)_func.sdc > $(VIEW_FAULTS)/stale_sdc/$(DESIGN)_func.sdc
+	! ( $(call READ_VIEWS,$(VIEW_FAULTS)/stale_sdc,faults_stale_sdc) ) > $(VIEW_FAULTS)/stale_sdc.txt
+	grep -q "VIEWS FAIL: sdc func: " $(VIEW_FAULTS)/stale_sdc.txt
+	@echo "views-check-faults: every planted fault failed the read check"

@@ -23,21 +23,19 @@ set handle [open $sdc_file]
 set text [read $handle]
 close $handle
 regsub -all -line {^set_driving_cell .*$} $text {} text
-set handle [open $views/model_input.sdc w]
+set model_sdc $out/model_input_$corner.sdc
+set handle [open $model_sdc w]
 puts -nonewline $handle $text
 close $handle
 
 set_parasitics
 read_spef $out/final.spef
 set ::clock_tree_built 1
-read_constraints $views/model_input.sdc
+read_constraints $model_sdc
 read_spef $out/final.spef
 
 write_timing_model -library_name ${::env(DESIGN)}_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
-  file copy -force $out/final.v $views/$::env(DESIGN).v
-  write_sdc -no_timestamp $views/$::env(DESIGN).sdc
-  file copy -force $out/final.spef $views/$::env(DESIGN).spef
 }
