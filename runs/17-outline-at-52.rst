@@ -165,3 +165,10 @@ Router memory probes
 --------------------
 
 With the machine free, the router was started again on the same ``groute.odb`` and stopped at 10% of its first pass, to compare memory against the route's own 19.4 GB at that point on 14 threads (probe ``drt_mem.sh``, not part of the flow).
+Two probes ran:
+
+- 14 threads with ``MALLOC_ARENA_MAX=2``, to limit glibc's per-thread arenas: pin access alone had not ended after 16.5 min (the route's took 2.4 min), so the probe was stopped. Limiting the arenas serializes the router's allocations and is not a usable fix.
+- 8 threads with the stock allocator: pin access took 4.4 min, and the sampler read 33.3 GB of resident memory 14.7 min after the start, in the first pass. The router's log was still buffered, so the share of the pass that had been routed is not known. The probe was then stopped.
+
+So the memory does not scale with the thread count alone, since eight threads held about as much as fourteen did at 30% of the pass.
+Its cause is still open.
