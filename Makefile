@@ -118,7 +118,7 @@ ci: model-test unit-test
 .PHONY: signoff signoff-run
 
 # the own checks run after signoff, and even when it fails, since two of them read its ir results
-signoff: gds views views-check $(BUILD)/bumps.toml
+signoff: gds views views-check clock-tree $(BUILD)/bumps.toml
 	$(MAKE) -j1 -k signoff-run own-checks own-check-faults SIGNOFF_OUT=build/signoff/$(DESIGN)
 
 # signoff's rebuilt check holds the committed signoff/bumps.toml to this one

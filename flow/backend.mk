@@ -11,7 +11,7 @@ export ROUTE_SETUP_FLOOR ROUTE_REPAIR_PASSES ECO_REPAIR_PASSES
 STAGE = $(call TIME,$(1)) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2) > $(BUILD)/logs/$(1).out 2>&1 \
   || (grep -E '^Error|ERROR' $(BUILD)/logs/$(1).out; exit 1)
 
-.PHONY: stitch cts cts-repair groute route eco finish gds views views-check views-check-faults
+.PHONY: stitch cts cts-repair groute route eco finish gds views views-check views-check-faults clock-tree
 
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
@@ -85,6 +85,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > logs/stream.log 2>&1 || (grep -E 'ERROR|Error' logs/stream.log; exit 1)
+
+# the tree's figures at SS on the extracted final design (doc/physical.rst, Clock tree)
+clock-tree: $(BUILD)/reports/clock_tree.txt
+$(BUILD)/reports/clock_tree.txt: $(BUILD)/final.odb flow/clock_tree_report.tcl $(VIEW_KIT)
+	$(call STAGE,clock_tree,flow/clock_tree_report.tcl)
 
 $(VIEWS):
 	mkdir -p $@
