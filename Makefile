@@ -90,7 +90,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # model, unit benches and sign-off's function checks
-.PHONY: model-test unit-test function early ci ci-flow
+.PHONY: model-test unit-test function virus-faults early ci ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -103,6 +103,41 @@ unit-test:
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults -j 6 --out build/signoff/function
+
+# the workload must be a power virus in signoff's power window, and the bench must catch each planted miss
+VIRUS := $(BUILD)/virus
+VIRUS_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  --top-module itzehoe_mmse_tb -Irtl -Itb -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VIRUS_CASES := chain_idle:"power virus: a chain stood" factor_unread:"power virus: macro u_fstore0.u_macro is not both read" \
+  half_scale:"power virus: [0-9]* sample beats are not full scale" same_sign:"power virus: [0-9]* sample beats keep the sign"
+
+virus-faults:
+	rm -rf $(VIRUS)
+	mkdir -p $(VIRUS)/clean/tests $(VIRUS)/fh_random/tb
+	cp -r model $(VIRUS)/clean
+	cp tests/gen_cases.py $(VIRUS)/clean/tests
+	python3 $(VIRUS)/clean/tests/gen_cases.py > $(VIRUS)/clean/gen.log
+	for kind in est smp det par; do cmp tests/cases/workload_$$kind.hex $(VIRUS)/clean/tests/cases/workload_$$kind.hex || exit 1; done
+	$(VIRUS_VERILATOR) -Mdir $(VIRUS)/bench -o bench sim/*.sv $(RTL) tb/itzehoe_mmse_tb.sv > $(VIRUS)/bench.log 2>&1
+	cp tb/itzehoe_mmse_tb.sv $(VIRUS)/fh_random/tb
+	patch -s -p1 --no-backup-if-mismatch -d $(VIRUS)/fh_random < tests/faults/virus_fh_random.patch
+	$(VIRUS_VERILATOR) -Mdir $(VIRUS)/fh_random/bench -o bench sim/*.sv $(RTL) $(VIRUS)/fh_random/tb/itzehoe_mmse_tb.sv \
+	  > $(VIRUS)/fh_random/bench.log 2>&1
+	$(VIRUS)/bench/bench +test=workload > $(VIRUS)/clean.log 2>&1
+	grep -q "^BENCH PASS" $(VIRUS)/clean.log && ! grep -q "BENCH FAIL" $(VIRUS)/clean.log
+	$(VIRUS)/fh_random/bench/bench +test=workload > $(VIRUS)/fh_random.log 2>&1 || true
+	grep -q "^BENCH FAIL .* power-virus checks fail" $(VIRUS)/fh_random.log
+	grep -q "power virus: a crossing-bus bit did not toggle in every cycle" $(VIRUS)/fh_random.log
+	for entry in $(VIRUS_CASES); do \
+	  name=$${entry%%:*}; pattern=$${entry#*:}; folder=$(VIRUS)/$$name; \
+	  mkdir -p $$folder/tests && cp -r model $$folder && cp tests/gen_cases.py $$folder/tests && \
+	  patch -s -p1 --no-backup-if-mismatch -d $$folder < tests/faults/virus_$$name.patch && \
+	  python3 $$folder/tests/gen_cases.py > $$folder/gen.log && \
+	  (cd $$folder && $(abspath $(VIRUS))/bench/bench +test=workload > run.log 2>&1; true) && \
+	  grep -q "^BENCH FAIL .* power-virus checks fail" $$folder/run.log && grep -q "$$pattern" $$folder/run.log \
+	  || { echo "VIRUS FAULTS FAIL: $$name is not reported, see $$folder/run.log"; exit 1; }; \
+	  echo "virus: $$name reported"; \
+	done
 
 early: $(BUILD)/global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global.odb --out build/signoff/early

@@ -234,6 +234,36 @@ The SoC's bump map must match this origin, pitch and pad size.
 ``scripts/bump_sources.py`` places a feed point every 4 um along the middle of each strap under a pad, 160 for VDD and 168 for VSS, and writes them to ``signoff/bumps.toml`` as the sources of the sign-off IR check.
 ``make signoff`` writes them again from ``final.odb``, and sign-off fails if they differ from the committed file.
 
+Power-virus workload
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power and IR checks take their activity from the testbench's ``+test=workload`` run, between the figures ``virus_start_ns`` and ``virus_end_ns``.
+In that window all four chains absorb tracking estimates in block order, both lanes apply full-scale samples (``0x7FFF`` and ``0x8000``) whose sign alternates from element to element, every macro is read and written, and the crossing bus carries a word and its complement on alternate cycles.
+The bench measures each of these over the window and fails the run when one is missed.
+Chains are counted from the factor store's write-backs, where block ``b`` belongs to chain ``b mod 4``, and a chain may go at most 400 cycles without one.
+Macro accesses are counted by the macro models in ``sim/``.
+The lanes are not observed one by one: their activity follows from the element rate and from the sample data that the bench has delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - window
+     - 5,563.4 to 25,500.0 ns, 19,584 cycles
+   * - rows absorbed per chain
+     - 227, 227, 226 and 225, at most 292 cycles between write-backs
+   * - elements detected
+     - 1,224, each from four sample beats at full scale with the sign of the element before inverted
+   * - reads and writes per macro
+     - sample buffers 1,224 and 1,224, factor store 75 and 905, combining store 72 and 75
+   * - crossing-bus bits toggling
+     - every bit of ``fh_in`` and ``fh_out`` in every cycle
+
+The figures are those of the bench on the RTL (``signoff run`` with ``--only lock,design,bench,coverage,mutants,faults``, all passing).
+``make virus-faults`` checks that the committed workload files equal the generator's output and that the bench reports each of five planted misses: a chain left without estimates, a factor store never read, half-scale samples, samples that keep their sign, and random crossing-bus words.
+It takes about 11 minutes and is not part of CI.
+
 Port budgets
 ------------
 

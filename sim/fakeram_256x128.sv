@@ -1,3 +1,47 @@
+`ifndef MACRO_ACTIVITY
+`define MACRO_ACTIVITY
+
+// access counts of every macro instance for the testbench. Each model carries the package, so that any one
+// of them compiles alone, and the first one read defines it.
+package macro_activity;
+
+  localparam int MACROS = 16;
+
+  int      macro_count = 0;
+  string   macro_names [MACROS];
+  string   macro_kinds [MACROS];
+  longint  macro_reads [MACROS];
+  longint  macro_writes [MACROS];
+  int      macro_last_write [MACROS];
+
+  function automatic int macro_enrol(string name, string kind);
+    int index;
+    index = macro_count;
+    if (index < MACROS) begin
+      macro_names[index] = name;
+      macro_kinds[index] = kind;
+      macro_reads[index] = 0;
+      macro_writes[index] = 0;
+      macro_last_write[index] = -1;
+      macro_count++;
+    end
+    return index;
+  endfunction
+
+  function automatic void macro_access(int index, bit write, int address);
+    if (index >= MACROS) return;
+    if (write) begin
+      macro_writes[index]++;
+      macro_last_write[index] = address;
+    end else begin
+      macro_reads[index]++;
+    end
+  endfunction
+
+endpackage
+
+`endif
+
 module fakeram_256x128 (
   output logic [127:0]  rd_out,
   input  logic [7:0]    addr_in,
@@ -16,6 +60,17 @@ module fakeram_256x128 (
       end
       rd_out <= memory[addr_in];
     end
+  end
+
+  // access counts
+  import macro_activity::*;
+
+  int activity_index;
+
+  initial activity_index = macro_enrol($sformatf("%m"), "fakeram_256x128");
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) macro_access(activity_index, we_in === 1'b1, int'(addr_in));
   end
 
 endmodule

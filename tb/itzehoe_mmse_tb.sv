@@ -10,6 +10,9 @@ module itzehoe_mmse_tb;
   localparam int MARKERS = 16;
   localparam int CONFIG_BASE = 64;
   localparam int MISC_BASE = 192;
+  // a busy chain writes back at least every 300 cycles, also between its estimates, and one that sits out an
+  // estimate stands for more than 1,000
+  localparam int VIRUS_CHAIN_GAP = 400;
 
   localparam real PCLK_PERIOD = 10.0;
   localparam real TCK_PERIOD = 40.0;
@@ -118,6 +121,24 @@ module itzehoe_mmse_tb;
   int     fh_count;
   logic [511:0] fh_history [3];
   bit [3:0] rst_seen;
+
+  // power-virus window, from marker 5 to marker 6
+  bit           virus_open;
+  bit           virus_closed;
+  longint       virus_reads [macro_activity::MACROS];
+  longint       virus_writes [macro_activity::MACROS];
+  int           factor_macro;
+  longint       factor_writes_seen;
+  int           chain_rows [4];
+  longint       chain_last_cycle [4];
+  longint       chain_gap [4];
+  logic [511:0] fh_in_before;
+  logic [511:0] fh_out_before;
+  int           fh_in_missed [512];
+  int           fh_out_missed [512];
+  logic [63:0]  smp_accepted [SMP_DEPTH];
+  int           smp_accepted_count;
+  int           virus_misses;
 
   // progress per phase
   int est_total [PHASES];
@@ -315,6 +336,8 @@ module itzehoe_mmse_tb;
       mark_time[number] = $realtime;
       mark_elements[number] = elements_seen;
     end
+    if (number == 5) open_virus();
+    if (number == 6) close_virus();
   endtask
 
   task automatic accept_est();
@@ -340,6 +363,8 @@ module itzehoe_mmse_tb;
       mark(entry);
     end
     if (first_smp_accept < 0) first_smp_accept = cycle;
+    if (smp_accepted_count < SMP_DEPTH) smp_accepted[smp_accepted_count] = s_smp_tdata;
+    smp_accepted_count++;
     smp_tail = !entry[74];
     smp_index++;
     smp_offer = 1'b0;
@@ -401,6 +426,7 @@ module itzehoe_mmse_tb;
     det_waiting_beat = {m_det_tlast, m_det_tuser, m_det_tdata};
 
     smp_stalled_cycles = (s_smp_tvalid && !s_smp_tready) ? smp_stalled_cycles + 1 : 0;
+    track_virus();
 
     if (est_transfer) accept_est();
     if (smp_transfer) accept_smp();
@@ -423,6 +449,160 @@ module itzehoe_mmse_tb;
       sample_outputs();
     end
   end
+
+  // power virus: macro accesses come from the macro models, everything else from the ports
+  task automatic open_virus();
+    virus_open = 1'b1;
+    for (int i = 0; i < macro_activity::macro_count; i++) begin
+      virus_reads[i] = macro_activity::macro_reads[i];
+      virus_writes[i] = macro_activity::macro_writes[i];
+    end
+    for (int chain = 0; chain < 4; chain++) begin
+      chain_rows[chain] = 0;
+      chain_last_cycle[chain] = cycle;
+      chain_gap[chain] = 0;
+    end
+  endtask
+
+  task automatic close_virus();
+    if (!virus_open) return;
+    virus_open = 1'b0;
+    virus_closed = 1'b1;
+    for (int i = 0; i < macro_activity::macro_count; i++) begin
+      virus_reads[i] = macro_activity::macro_reads[i] - virus_reads[i];
+      virus_writes[i] = macro_activity::macro_writes[i] - virus_writes[i];
+    end
+    for (int chain = 0; chain < 4; chain++) begin
+      if (cycle - chain_last_cycle[chain] > chain_gap[chain]) chain_gap[chain] = cycle - chain_last_cycle[chain];
+    end
+  endtask
+
+  // a factor-store write is the write-back of one absorbed row, and chain n owns the blocks b with b mod 4 = n
+  task automatic track_virus();
+    logic [511:0] changed;
+    int chain;
+    if (factor_macro < 0) begin
+      for (int i = 0; i < macro_activity::macro_count && factor_macro < 0; i++) begin
+        if (macro_activity::macro_kinds[i] == "fakeram_256x128") factor_macro = i;
+      end
+    end
+    if (factor_macro >= 0 && macro_activity::macro_writes[factor_macro] != factor_writes_seen) begin
+      factor_writes_seen = macro_activity::macro_writes[factor_macro];
+      chain = macro_activity::macro_last_write[factor_macro] % 4;
+      if (virus_open) begin
+        chain_rows[chain]++;
+        if (cycle - chain_last_cycle[chain] > chain_gap[chain]) chain_gap[chain] = cycle - chain_last_cycle[chain];
+        chain_last_cycle[chain] = cycle;
+      end
+    end
+
+    if (virus_open) begin
+      changed = fh_in ^ fh_in_before;
+      if (changed !== '1) for (int bit_index = 0; bit_index < 512; bit_index++) fh_in_missed[bit_index] += int'(changed[bit_index] !== 1'b1);
+      changed = fh_out ^ fh_out_before;
+      if (changed !== '1) for (int bit_index = 0; bit_index < 512; bit_index++) fh_out_missed[bit_index] += int'(changed[bit_index] !== 1'b1);
+    end
+    fh_in_before = fh_in;
+    fh_out_before = fh_out;
+  endtask
+
+  task automatic virus_miss(string text);
+    $display("error: power virus: %s", text);
+    virus_misses++;
+  endtask
+
+  task automatic report_virus(real row_cycles);
+    longint window;
+    int elements;
+    int beats;
+    int off_scale;
+    int same_sign;
+    logic [63:0] data;
+    longint reads_min;
+    longint writes_min;
+    int rows_min;
+    longint gap_max;
+    int in_missed;
+    int out_missed;
+    string name;
+
+    if (!virus_closed) fail("the power-virus window was never closed");
+    window = mark_cycle[6] - mark_cycle[5];
+    virus_misses = 0;
+    $display("FIGURE virus_cycles %0d", window);
+
+    // chains
+    rows_min = chain_rows[0];
+    gap_max = chain_gap[0];
+    for (int chain = 0; chain < 4; chain++) begin
+      note($sformatf("virus chain %0d: %0d rows absorbed, busy %0.1f%%, longest time without a write-back %0d cycles",
+                     chain, chain_rows[chain], 100.0 * real'(chain_rows[chain]) * row_cycles / real'(window), chain_gap[chain]));
+      if (chain_rows[chain] < rows_min) rows_min = chain_rows[chain];
+      if (chain_gap[chain] > gap_max) gap_max = chain_gap[chain];
+    end
+    $display("FIGURE virus_chain_rows_min %0d", rows_min);
+    $display("FIGURE virus_chain_gap_max %0d", gap_max);
+    if (factor_macro < 0) virus_miss("no factor-store macro reports its accesses");
+    else if (gap_max > VIRUS_CHAIN_GAP) virus_miss($sformatf("a chain stood %0d cycles without a write-back, more than %0d", gap_max, VIRUS_CHAIN_GAP));
+
+    // lanes: the elements detected in the window, each four sample beats in order of arrival
+    elements = mark_elements[6] - mark_elements[5];
+    beats = 0;
+    off_scale = 0;
+    same_sign = 0;
+    for (int index = 4 * mark_elements[5]; index < 4 * mark_elements[6] && index < smp_accepted_count && index < SMP_DEPTH; index++) begin
+      data = smp_accepted[index];
+      beats++;
+      for (int field = 0; field < 4; field++) begin
+        if (data[16*field +: 16] !== 16'h7FFF && data[16*field +: 16] !== 16'h8000) begin
+          off_scale++;
+          break;
+        end
+      end
+      if (index >= 4 && data !== ~smp_accepted[index - 4]) same_sign++;
+    end
+    $display("FIGURE virus_elements %0d", elements);
+    $display("FIGURE virus_sample_beats %0d", beats);
+    $display("FIGURE virus_sample_beats_off_scale %0d", off_scale);
+    $display("FIGURE virus_sample_beats_same_sign %0d", same_sign);
+    if (beats != 4 * elements) virus_miss($sformatf("%0d sample beats for %0d elements", beats, elements));
+    if (off_scale != 0) virus_miss($sformatf("%0d sample beats are not full scale", off_scale));
+    if (same_sign != 0) virus_miss($sformatf("%0d sample beats keep the sign of the element before", same_sign));
+
+    // macros
+    reads_min = -1;
+    writes_min = -1;
+    for (int i = 0; i < macro_activity::macro_count; i++) begin
+      name = macro_activity::macro_names[i];
+      for (int position = 0; position + 4 <= name.len(); position++) begin
+        if (name.substr(position, position + 3) == "dut.") begin
+          name = name.substr(position + 4, name.len() - 1);
+          break;
+        end
+      end
+      note($sformatf("virus macro %s: %0d reads, %0d writes", name, virus_reads[i], virus_writes[i]));
+      if (reads_min < 0 || virus_reads[i] < reads_min) reads_min = virus_reads[i];
+      if (writes_min < 0 || virus_writes[i] < writes_min) writes_min = virus_writes[i];
+      if (virus_reads[i] == 0 || virus_writes[i] == 0) virus_miss($sformatf("macro %s is not both read and written", name));
+    end
+    $display("FIGURE virus_macros %0d", macro_activity::macro_count);
+    $display("FIGURE virus_macro_reads_min %0d", reads_min);
+    $display("FIGURE virus_macro_writes_min %0d", writes_min);
+    if (macro_activity::macro_count != 11) virus_miss($sformatf("%0d macros report their accesses, not 11", macro_activity::macro_count));
+
+    // crossing bus
+    in_missed = 0;
+    out_missed = 0;
+    for (int bit_index = 0; bit_index < 512; bit_index++) begin
+      if (fh_in_missed[bit_index] > in_missed) in_missed = fh_in_missed[bit_index];
+      if (fh_out_missed[bit_index] > out_missed) out_missed = fh_out_missed[bit_index];
+    end
+    $display("FIGURE virus_fh_in_toggles_min %0.4f", real'(window - in_missed) / real'(window));
+    $display("FIGURE virus_fh_out_toggles_min %0.4f", real'(window - out_missed) / real'(window));
+    if (in_missed != 0 || out_missed != 0) virus_miss("a crossing-bus bit did not toggle in every cycle");
+
+    if (virus_misses != 0) fail($sformatf("%0d power-virus checks fail in the window", virus_misses));
+  endtask
 
   // apb
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -865,6 +1045,7 @@ module itzehoe_mmse_tb;
     $display("FIGURE element_cycles %0.3f", element_cycles);
     $display("FIGURE virus_start_ns %0.1f", mark_time[5]);
     $display("FIGURE virus_end_ns %0.1f", mark_time[6]);
+    report_virus((tracking_latency - restart_latency) / 4.0);
     if (element_cycles > 16.05) fail($sformatf("sustained rate of %0.3f cycles an element is slower than 16", element_cycles));
     check_counters(0);
   endtask
@@ -1354,6 +1535,17 @@ module itzehoe_mmse_tb;
     fh_count = 0;
     rst_seen = '0;
     elements_seen = 0;
+    virus_open = 1'b0;
+    virus_closed = 1'b0;
+    factor_macro = -1;
+    factor_writes_seen = 0;
+    fh_in_before = '0;
+    fh_out_before = '0;
+    for (int i = 0; i < 512; i++) begin
+      fh_in_missed[i] = 0;
+      fh_out_missed[i] = 0;
+    end
+    smp_accepted_count = 0;
     expect_inputs_stopped = 1'b0;
     expect_est_stopped = 1'b0;
     expect_no_output = 1'b0;

@@ -224,18 +224,21 @@ def workload():
     case.packet(1, case.received(H, 2), wait_detected=first, markers={0: 4})
     measured = case.detected
 
-    # all chains tracking in block order, both lanes on full-scale alternating samples
+    # all chains tracking in block order, both lanes on full-scale alternating samples. The four chains take a
+    # tracking estimate every 260 cycles (the estimates case measures it), so 17 elements (272 cycles) an estimate
+    # keep both the chains and the lanes busy. The chains then run ahead of the lanes, so the window ends 16
+    # packets before the last, and the chains are still busy at its end.
     slots = Slots(2)
     element = 0
-    pairs = [(symbol, block) for symbol in range(2) for block in range(32)]
+    pairs = [(symbol, block) for symbol in range(3) for block in range(32)]
     for number, (symbol, block) in enumerate(pairs):
         slot = slots.take()
         H = case.channel(spread=0.2)
         case.estimate(block, slot, MODE_TIME if symbol or block < 4 else MODE_FREQUENCY, H, cfg,
                       wait_detected=measured if number == 0 else 0)
-        markers = {1: 5} if number == 8 else {1: 6} if number == len(pairs) - 8 else None
-        case.packet(slot, alternating(element, 20), markers=markers)
-        element += 20
+        markers = {1: 5} if number == 8 else {1: 6} if number == len(pairs) - 16 else None
+        case.packet(slot, alternating(element, 17), markers=markers)
+        element += 17
     case.checkpoint()
     return case
 
