@@ -154,7 +154,7 @@ ci: model-test unit-test
 
 # the own checks run after signoff, and even when it fails, since two of them read its ir results
 signoff: gds views views-check clock-tree $(BUILD)/bumps.toml
-	$(MAKE) -j1 -k signoff-run own-checks own-check-faults SIGNOFF_OUT=build/signoff/$(DESIGN)
+	$(MAKE) -j1 -k signoff-run own-checks own-check-faults bist-netlist SIGNOFF_OUT=build/signoff/$(DESIGN)
 
 # signoff's rebuilt check holds the committed signoff/bumps.toml to this one
 $(BUILD)/bumps.toml: $(BUILD)/final.odb scripts/bump_sources.py
@@ -166,3 +166,4 @@ signoff-run:
 
 include flow/checks.mk
 include flow/backend.mk
+include flow/bist.mk

@@ -1235,6 +1235,9 @@ module itzehoe_mmse_tb;
   task automatic test_bist();
     logic [3:0] status;
     bit running_seen;
+    longint bist_reads [macro_activity::MACROS];
+    longint bist_writes [macro_activity::MACROS];
+    int depth;
     gap_percent = 10;
     ready_mode = 1;
     ready_percent = 80;
@@ -1252,12 +1255,26 @@ module itzehoe_mmse_tb;
     wait_phase_complete(200000);
     check_counters(0);
 
-    // a full run
+    // a full run, in which march c- reads and writes each word of every macro five times
     note("BIST requested");
+    for (int i = 0; i < macro_activity::macro_count; i++) begin
+      bist_reads[i] = macro_activity::macro_reads[i];
+      bist_writes[i] = macro_activity::macro_writes[i];
+    end
     bist_request(1'b1);
     wait_cycles(30);
     expect_inputs_stopped = 1'b1;
     bist_wait(4'b0110, 4'b1111, 40000, running_seen);
+    if (macro_activity::macro_count != 11) fail($sformatf("%0d macros report their accesses, not 11", macro_activity::macro_count));
+    for (int i = 0; i < macro_activity::macro_count; i++) begin
+      bist_reads[i] = macro_activity::macro_reads[i] - bist_reads[i];
+      bist_writes[i] = macro_activity::macro_writes[i] - bist_writes[i];
+      depth = (macro_activity::macro_kinds[i] == "fakeram7_64x256") ? 64 : 256;
+      if (bist_reads[i] < 5 * depth || bist_writes[i] < 5 * depth) begin
+        fail($sformatf("BIST made %0d reads and %0d writes in %s, expected at least %0d of each",
+                       bist_reads[i], bist_writes[i], macro_activity::macro_names[i], 5 * depth));
+      end
+    end
     if (!running_seen) note("running was not seen between polls");
     apb_expect_soon(STATUS, 32'h0D, 32'h1F);
     apb_expect_soon(ESTIMATE_COUNT, 32'h0, 32'hFFFF);
