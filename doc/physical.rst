@@ -529,6 +529,38 @@ The scan enable is left free, as in placement, so the shift paths get their hold
 ``flow/mend_hold.tcl`` gives each endpoint still within 5 ps of its hold limit a string of ``BUFx2_ASAP7_75t_R`` in front of its pin, one for each 10 ps of the miss, where the setup slack at that pin is at least four times the added delay.
 A final detailed placement may move a cell up to 1,000 um, because the hold cells gather in front of the macro pins, and with the default reach of 27 um the placement failed (DPL-0036).
 
+Tree targets
+~~~~~~~~~~~~
+
+``make clock-tree`` (``flow/clock_tree_report.tcl``, run by ``make signoff``) reads the final design and its SPEF with the SS corner alone and writes ``reports/clock_tree.txt``.
+Arrivals are those of ``clk`` at the ``CLK`` pins of the scan flops, with propagated clocks and the sign-off constraints of operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Target
+     - Run 17, extracted routed design
+   * - insertion delay, mean over the core registers
+     - at most 600 ps
+     - 515.0 ps (467.9 to 639.9)
+   * - arrival spread among the core registers, 1st to 99th percentile
+     - at most 60 ps
+     - 107.7 ps (172.0 ps in all)
+   * - each macro's clock ahead of the mean of its launching registers
+     - 80 ps, within 20
+     - 34.7 to 113.4 ps
+   * - setup skew of ``clk`` as the timer reports it
+     - reported
+     - 262.9 ps
+   * - cells of the tree
+     - reported
+     - 2,277 buffers, 1,489 dummy loads, 159 clock gates, 1,015 balancing buffers, 197 split and spread buffers, 65 delay buffers of the builder, 11 macro buffers
+
+The insertion target keeps the block's latency within what the SoC's tree can match at the ``clk`` pin, and the spread target bounds what the registers lose to skew beyond the 30 ps of setup uncertainty.
+The timer's setup skew is not a register-to-register figure on this design: its worst pair is a clock gate's enable check, from ``u_backsub/sum_dest[1]_reg`` (514.4 ps) to the gate ``u_backsub/u_gate_combining/u_icg`` (278.1 ps), because a gate stands higher in the tree than the registers that compute its enable.
+The 1,489 dummy loads and 1,015 balancing buffers are what the builder and the balance loop add to even out the branches, about half of the tree's cells.
+
 Routing
 -------
 

@@ -159,7 +159,7 @@ The route ended in 8,096 s (2 h 15 min) at a peak of 47.9 GB with swap in use (`
 
 The 92 left lie on M3 to M6, 40 of them on M6 (19 shorts and 15 end-of-line keep-outs) and 32 on M5; they were not traced.
 The extracted routed design reads setup -18.10 ps and hold -2.71 ps at FF, with one slew over 320 ps (``place13185/A``, 423.2 ps); wire length is 1,092,324 um.
-The ECO stage did not run in this session, so the design has no ECO, fill, GDS or sign-off yet; its ``routed.odb`` is kept in the build folder for the next stage.
+The ECO stage could not start in the same session; ``routed.odb`` was kept in the build folder for it (below).
 
 Router memory probes
 --------------------
@@ -172,3 +172,37 @@ Two probes ran:
 
 So the memory does not scale with the thread count alone, since eight threads held about as much as fourteen did at 30% of the pass.
 Its cause is still open.
+
+ECO stage
+---------
+
+The ECO plan (``make build/itzehoe_mmse/eco_edits.tcl``, 374 s, 5.3 GB) read the routed database with its SPEF at setup -18.10 ps (TNS -0.171 ns) and hold -2.71 ps.
+It inserted 34 buffers for slew, swapped 199 cells to faster flavors for setup, and inserted 28 hold buffers: 62 new cells, 203 swaps and 66 moves in all.
+On its own estimates, after legalization of the new and resized cells, it left setup at -8.87 ps (TNS -0.035 ns) and hold at -5.13 ps.
+
+The stage's route then stopped four times in its pass over the whole die with ``DRT-1231``, each time at a pin of a net that the edits had not touched, and each start costs 15 to 25 minutes before the stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Pin without an access point
+     - Share of the pass routed
+   * - 1
+     - ``u_est_ingress/chain_rows[3711]_reg/SE``
+     - 10 to 20%
+   * - 2
+     - ``u_est_ingress/chain_rows[3280]_reg/SE``
+     - 30 to 40%
+   * - 3
+     - ``u_backsub/g_diag[2].inverse[12]_reg/D``
+     - not kept
+   * - 4
+     - ``u_est_ingress/chain_rows[2999]_reg/SE``
+     - 80 to 90%
+
+Routing a listed pin's net again cured that pin, but another one stopped the next start, so the recipe's four starts ran out.
+``flow/eco.tcl`` now catches a stop in the pass over the die too, and runs the pass again over windows two gcells further on (commit 2d0aef2), since the windows already routed keep their wires and ``design_is_routed`` still guards the end.
+The fifth start, with the nets of five listed pins routed again, met no stop, so the catch has still not run on this design.
+Its pass over the die took 28.3 min and left 2,941 violations, and its repair passes left 1,004 (33.1 min), 134 (10.4 min), 41 (8.6 min), 29 (10.0 min) and 27.
+From the second repair pass on, the router chose its tiles along the guides of the nets in violation and ran on about two cores, so each pass took 8 to 10 minutes however few violations were left.
