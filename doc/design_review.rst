@@ -104,7 +104,7 @@ Bench runs are named by their plusargs.
      - The combining store's 14 um channel served 2,084 pins on every M4 track of four 46.8 um edges, against 1,952 M4 tracks in the channel, and about 434 vertical tracks left its south mouth for 1,024 read bits. A capture flop for every read bit needed 149 um2 of cells where the rows in front of one data group held 122 um2.
      - serious
      - The two columns stand at x 154 and 235 of the reference core, so the channel is 27.6 um wide. F2's back then lies 14.7 um from W0 and W2.
-     - a trial of the floorplan stage with that change (W0 and W2 at x 180.954 um); it goes into the flow after run 17's sign-off, whose inputs it would change, and no placed or routed design has it yet
+     - a trial of the floorplan stage with that change (W0 and W2 at x 180.954 um); in the flow since run 17, and no placed or routed design has it yet
    * - P2
      - 512 crossing-bus tracks on M6 must be clear across the whole width. Outside the band 1,737 M6 tracks are free after the straps, but the combining store's pin groups take 750 of the northern ones for their escape over the macros.
      - minor

@@ -116,7 +116,7 @@ Coordinates below are those of the die (the core starts at 2.16, 2.16).
 The kit's macros have all their pins on the west edge in M4, so they are placed in R0 (pins west) or MY (pins east) only.
 Each pin edge faces a channel of at least 14 um, because narrower rows beside a macro get no tap cells.
 F0 and F1 face one channel, and F2 faces the channel behind F1.
-The two columns of the combining store face one channel, as do the macros of each sample-buffer pair.
+The two columns of the combining store face one channel, 27.6 um wide, since their 2,084 pins need more M4 tracks and rows than a 14 um channel holds (P1 in the design review); the columns stand at x 154 and 235 of the reference core. The macros of each sample-buffer pair face one 14 um channel.
 The factor and combining stores stand flush with the north edge of the core and the sample buffer with the south edge.
 The lower pair of the combining store (W2, W3) stands two M4 tracks (0.096 um) below the upper pair, which keeps its pins on the tracks.
 Abutted, as up to run 15, the wires to the upper macros' lowest pins (``rd_out[0]``, 0.048 um above their edge) lay 0.048 um from the lower macros' obstructions, which M4's spacing table treats as wide metal (0.072 um); no router pass could move them.

@@ -76,18 +76,24 @@ proc put {name x y orientation} {
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation
 }
 
-# combining store in the north-east, a mirrored and an R0 column around one channel
+# Combining store in the north-east, a mirrored and an R0 column around one channel. The columns stand
+# at x 154 and 235 of the reference core, so the channel is 27.6 um wide: its 2,084 pins sit on every
+# M4 track of their edges, and a 14 um channel held fewer M4 tracks (1,952) and rows than they need
 set east_end [snap [expr {235 * $scale_x}] 0.054]
-set combining_x [expr {$east_end - 2 * $combining_w - $channel}]
+set combining_x [snap [expr {154 * $scale_x}] 0.054]
+set combining_east [expr {$east_end - $combining_w}]
+if {$combining_east - $combining_x - $combining_w < $channel} {
+  error "floorplan: the combining store's channel is narrower than $channel um"
+}
 put u_cstore0/u_macro $combining_x [expr {$height - $combining_h}] MY
-put u_cstore1/u_macro [expr {$combining_x + $combining_w + $channel}] [expr {$height - $combining_h}] R0
+put u_cstore1/u_macro $combining_east [expr {$height - $combining_h}] R0
 # The lower pair stands two M4 tracks (0.096 um) below the upper one, so that its M4 pins stay on the
 # tracks. Abutted, the upper macros' lowest pins (rd_out[0], 0.048 um above their edge) and the wires to
 # them lay 0.048 um from the lower macros' obstructions, which M4's spacing table holds as wide metal
 # (0.072 um): run 15's ECO route ended with those two violations after 35 repair passes
 set stack_gap 0.096
 put u_cstore2/u_macro $combining_x [expr {$height - 2 * $combining_h - $stack_gap}] MY
-put u_cstore3/u_macro [expr {$combining_x + $combining_w + $channel}] [expr {$height - 2 * $combining_h - $stack_gap}] R0
+put u_cstore3/u_macro $combining_east [expr {$height - 2 * $combining_h - $stack_gap}] R0
 
 # factor store at the north edge: F0 mirrored and F1 face one channel, F2 faces the channel behind F1
 # on a narrow outline F2's back abuts the combining store's
