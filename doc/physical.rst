@@ -567,7 +567,8 @@ Routing
 Global routing is judged before the much longer detailed route starts.
 ``make groute`` (``flow/route.tcl``, ``groute.odb``) routes globally, repairs slew, capacitance and setup, then repairs hold, and after each repair legalizes and mends the route only where a net changed (incremental global route).
 ``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-60 ps by default), because setup gains 20 to 45 ps from global route to extraction on this kit and the ECO stage takes the rest.
-The detailed route runs on 14 threads, pinned, and steps the router by hand (``detailed_route -single_step_dr``, then ``drt::step_dr``): the first two passes of its stock schedule, which cover the whole die and rip up every net in each window, then at most ``ROUTE_REPAIR_PASSES`` (5 by default) repair passes, which open only the windows that hold a violation (``flow/route_steps.tcl``, shared with the ECO stage, below).
+The detailed route runs on 14 threads, pinned, and steps the router by hand (``detailed_route -single_step_dr``, then ``drt::step_dr``): two passes that cover the whole die and rip up every net in each window, as the first two of its stock schedule do, then at most ``ROUTE_REPAIR_PASSES`` (5 by default) repair passes, which open only the windows that hold a violation (``flow/route_steps.tcl``, shared with the ECO stage, below).
+The passes over the die use windows of 14 gcells where the stock schedule uses 7, to bring the router's memory down: a pass keeps the routing grids of a whole batch of windows until it writes the batch back, and each window's grid carries a margin around its box, so at 7 gcells run 17's route held up to 46.8 GB, and a probe at 14 gcells held 11.2 GB against 19.4 GB at 10% of the first pass (``runs/17-outline-at-52.rst``). No full route has yet run with the larger window.
 The repair passes here are bounded because the router forgets its violations when its process ends: the ECO stage passes over the whole die once more to find them, and its repair passes take what this stage left together with what the edits add.
 Runs 10 to 12 passed ``ROUTE_ITERATIONS`` to the router as ``-droute_end_iter`` instead; set to 1 in run 11, it ran the same two passes and no repair pass.
 
@@ -636,8 +637,10 @@ Each round of seven repair passes shifts the windows by one gcell a pass, so tha
 The router reads no violations back from a database: on run 12's ``eco.odb``, which stores its 8,472, a repair pass found none and did nothing, so the pass over the whole die cannot be skipped.
 In run 15 the ECO's router stopped twice with DRT-1231 (a pin without an access point), at the ``SE`` pins of two ``SDFHx1`` registers on nets that the edits had not touched, once in the pass over the whole die and once in a repair pass.
 The router keeps only the access points inside a window's routing box, so a pin whose one access point lies just across the window's edge stops it when its net is routed there.
-A repair pass so stopped now ends, and the next, one gcell further on, goes on (``flow/route_steps.tcl``); for a stop in the first pass, the stage's recipe lists the pin in ``eco_reroute.txt`` and starts the stage again, with that pin's net routed again too (``flow/backend.mk``, at most ``ECO_ATTEMPTS``, 4).
-The attempt that ended, with both nets routed again, met no such stop, so the catch in the repair passes has not yet run on this design.
+A pass so stopped now ends, and the next, with its windows further on, goes on: a repair pass one gcell further (``flow/route_steps.tcl``), and the pass over the die four gcells further, at most four times (``flow/eco.tcl``), since the windows already routed keep their wires and only what is left is routed.
+The stage's recipe still lists a pin that stops the whole stage in ``eco_reroute.txt`` and starts it again with that pin's net routed again too (``flow/backend.mk``, at most ``ECO_ATTEMPTS``, 4).
+In run 17 the ECO's route stopped four times so, each at another pin on a net without edits, before the catch in the pass over the die was written; the fifth start met no stop, so neither catch has yet run on this design.
+From its second repair pass on, the router worked along the guides of the nets in violation on about two cores, and each pass took 8 to 10 minutes however few violations were left (27 after six passes), so ``ECO_REPAIR_PASSES`` (42) can hold the stage for hours.
 The stage then extracts ``eco.spef`` and reports timing and slew on it.
 
 ``flow/finish.tcl`` reads ``eco.odb``, fills every gap, connects the supplies, and stops unless every site of every row is taken.

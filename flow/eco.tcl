@@ -119,16 +119,16 @@ global_connect
 # violations from round to round (flow/route_steps.tcl). ECO_REPAIR_PASSES bounds their number; the
 # route stops at zero.
 detailed_route -output_drc $reports/eco_drc.rpt -single_step_dr -verbose 1
-# window 7 gcells, 3 maze passes, shape cost 8, no violation cost, fixed-shape cost 8, cost decay 0.95,
-# ripup mode 3 (nets without wires only), along the guides.
-# A pin whose one access point lies across a window's edge stops the pass with DRT-1231 (run 17: three
-# pins on nets without edits, in three restarts of the stage). The windows already routed keep their
-# wires, so the pass is run again with its windows two gcells further on, and routes only what is left
+# window 14 gcells (flow/route.tcl), 3 maze passes, shape cost 8, no violation cost, fixed-shape cost 8,
+# cost decay 0.95, ripup mode 3 (nets without wires only), along the guides.
+# A pin whose one access point lies across a window's edge stops the pass with DRT-1231 (run 17: four
+# pins on nets without edits, in four starts of the stage). The windows already routed keep their
+# wires, so the pass is run again with its windows four gcells further on, and routes only what is left
 source [file dirname [info script]]/route_steps.tcl
 set first_passes 4
 for {set pass 0} {$pass < $first_passes} {incr pass} {
-  set offset [expr {-2 * $pass}]
-  if {![catch {drt::step_dr 7 $offset 3 8 0 8 0.95 3 1} message]} {
+  set offset [expr {-4 * $pass}]
+  if {![catch {drt::step_dr 14 $offset 3 8 0 8 0.95 3 1} message]} {
     break
   }
   if {![string match *DRT-1231* $message] && ![string match "*does not have access point*" $message]} {

@@ -83,16 +83,19 @@ if {$slack < $::env(ROUTE_SETUP_FLOOR)} {
   error "route: setup slack $slack ps after global route is below $::env(ROUTE_SETUP_FLOOR) ps"
 }
 
-# The route runs the router one step at a time: its stock first two passes over the whole die (rows 0
-# and 1 of its schedule: windows of 7 gcells, three maze passes, every net ripped up, along the guides),
-# then at most ROUTE_REPAIR_PASSES repair passes, which open only the windows that hold a violation
-# (flow/route_steps.tcl). The router forgets its violations when the process ends, so the ECO's route
-# must pass over the whole die once more to find them, and then repairs what this stage left as well as
-# what the edits add; the repair passes here are bounded for that reason
+# The route runs the router one step at a time: two passes over the whole die (rows 0 and 1 of its
+# schedule: three maze passes, every net ripped up, along the guides), then at most ROUTE_REPAIR_PASSES
+# repair passes, which open only the windows that hold a violation (flow/route_steps.tcl). The router
+# forgets its violations when the process ends, so the ECO's route must pass over the whole die once
+# more to find them, and then repairs what this stage left as well as what the edits add; the repair
+# passes here are bounded for that reason.
+# The passes over the die use windows of 14 gcells, not the stock 7: a pass keeps the routing grids of a
+# whole batch of windows until the batch is written back, and each window's grid carries a margin, so
+# at 7 gcells the route held 46 GB (run 17) and at 14 a probe held 42% less at 10% of the first pass
 detailed_route -output_drc $reports/route_drc.rpt -single_step_dr -verbose 1
-drt::step_dr 7 0 3 8 0 8 0.95 1 1
+drt::step_dr 14 0 3 8 0 8 0.95 1 1
 puts "route: first pass, [drt::detailed_route_num_drvs] violations"
-drt::step_dr 7 -2 3 8 8 8 0.95 1 1
+drt::step_dr 14 -4 3 8 8 8 0.95 1 1
 puts "route: second pass, [drt::detailed_route_num_drvs] violations"
 source [file dirname [info script]]/route_steps.tcl
 route_repair_passes "route" $::env(ROUTE_REPAIR_PASSES)

@@ -171,7 +171,31 @@ Two probes ran:
 - 8 threads with the stock allocator: pin access took 4.4 min, and the sampler read 33.3 GB of resident memory 14.7 min after the start, in the first pass. The router's log was still buffered, so the share of the pass that had been routed is not known. The probe was then stopped.
 
 So the memory does not scale with the thread count alone, since eight threads held about as much as fourteen did at 30% of the pass.
-Its cause is still open.
+
+Two more probes ran once the ECO stage was stopped, both on ``groute.odb`` with the flow's routing layers and stopped at 10% of the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Threads
+     - Memory at 10% of the first pass
+   * - the route itself (window of 7 gcells)
+     - 14
+     - 19.4 GB
+   * - jemalloc in place of glibc's allocator (``LD_PRELOAD``)
+     - 14
+     - 18.2 GB
+   * - window of 14 gcells (``drt::step_dr 14 0 3 ...``)
+     - 8
+     - 11.2 GB
+
+Another allocator saves little, so the memory is held, not merely kept by the allocator.
+The router's source (``FlexDR::optimizationFlow``) explains it: the workers of a pass are created for every window at once and grouped into checkerboard sets and, within each, batches of a fixed size, and each batch is written back only when all of its windows are routed.
+A batch's windows therefore hold their routing grids together, which grow with the area that they cover and not with the thread count.
+Each window also carries a margin around its routing box, so small windows hold more grid per square micron of the die than large ones, and the window of 14 gcells took 42% less at the same point.
+The router's batch size has no command option in this build.
+A route with the larger window in its two passes over the die is the candidate for the next run; its violations and its run time against the window of 7 are not known yet.
 
 ECO stage
 ---------
@@ -204,5 +228,8 @@ The stage's route then stopped four times in its pass over the whole die with ``
 Routing a listed pin's net again cured that pin, but another one stopped the next start, so the recipe's four starts ran out.
 ``flow/eco.tcl`` now catches a stop in the pass over the die too, and runs the pass again over windows two gcells further on (commit 2d0aef2), since the windows already routed keep their wires and ``design_is_routed`` still guards the end.
 The fifth start, with the nets of five listed pins routed again, met no stop, so the catch has still not run on this design.
-Its pass over the die took 28.3 min and left 2,941 violations, and its repair passes left 1,004 (33.1 min), 134 (10.4 min), 41 (8.6 min), 29 (10.0 min) and 27.
+Its pass over the die took 28.3 min and left 2,941 violations, and its repair passes left 1,004 (33.1 min), 134 (10.4 min), 41 (8.6 min), 29 (10.0 min), 27 and 27.
 From the second repair pass on, the router chose its tiles along the guides of the nets in violation and ran on about two cores, so each pass took 8 to 10 minutes however few violations were left.
+With up to 42 such passes allowed, the stage could have run for several more hours, so it was stopped after the sixth, without writing ``eco.odb``.
+Run 17 therefore has no ECO stage.
+To read the grid, the tree and the electrical checks on this outline, the routed database was taken through the finish, GDS, views and sign-off steps in a folder of its own, as ``eco.odb`` (below); that design carries the route's 92 violations and none of the ECO's repairs.

@@ -159,7 +159,7 @@ Runs
      - 30,885 with the macros, at global route
    * - 17 outline at 52%, macros clocked ahead, delay cells for hold
      - 88062b1
-     - detailed route; ECO and sign-off not yet run
+     - detailed route; the ECO stage was stopped after six repair passes at 27 violations, and the routed database went through finish, views and sign-off as it stood (diagnostic, no ECO)
      - -7.78 at global route, -18.10 extracted
      - -0.034 at global route
      - +5.16 at global route, -2.71 extracted
