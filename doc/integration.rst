@@ -179,6 +179,11 @@ The bumps land on the block's M9 power straps, and the SoC's bump map must match
 The block's drop limit covers the path from the landing pads down to the cells.
 The drop of the package, the bumps and the SoC's own grid adds to it and must be budgeted at the SoC level.
 
+At the power-virus workload the block draws 110.3 mW at TT, 67.1 mW of it in the eleven macros (macro power as the requirements state it), and 9.7 mW in the clock network (run 17's routed design, sign-off's ``power`` check).
+Its static drop there is 1.38% on VDD (8.67 mV) and 1.40% on VSS (8.82 mV) against 2.4% a rail, and the worst VDD drop plus VSS rise at one cell is 16.4 mV (2.6%) at the combining-store macro ``u_cstore1/u_macro``.
+The supply budget and the drop maps are in the Physical design document, section Static IR drop.
+The block is not signed off: the open items are listed in ``signoff/pending`` and in the README.
+
 Port drivers and loads
 ----------------------
 
@@ -274,4 +279,7 @@ The read check does not compare timing.
 It leaves out the Liberty delays against a timing run on the netlist and SPEF, the parasitic values, and the SDC views against the committed constraints.
 It does not compare the LEF pins' shapes, layers and obstructions with the GDS, nor run DRC, LVS or equivalence on the views, which sign-off does on the final design.
 
+On run 17's routed design (without its ECO stage) the read check passed: 1,388 signal pins in the LEF, both Liberty views and the netlist, 2,066 timing arc sets in each Liberty view, 113,286 cells and 11 macros in the netlist and the GDS, parasitics on all 114,184 nets with more than one terminal, and no port without a delay in either mode's SDC.
+
 ``make views-check-faults`` plants six faults in copies of the views and requires each to fail the check for its own reason: a netlist, a SPEF and a GDS cut to half their length, a SPEF without its first net, a LEF abstract 310 um wide, and an operating SDC whose first reference pin names no register.
+On run 17's views each of the six failed for its own reason.

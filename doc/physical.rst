@@ -234,6 +234,65 @@ The SoC's bump map must match this origin, pitch and pad size.
 ``scripts/bump_sources.py`` places a feed point every 4 um along the middle of each strap under a pad, 160 for VDD and 168 for VSS, and writes them to ``signoff/bumps.toml`` as the sources of the sign-off IR check.
 ``make signoff`` writes them again from ``final.odb``, and sign-off fails if they differ from the committed file.
 
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drop is judged at the workload's power by sign-off's ``ir`` check, fed at the bump pads, and at 1.25 times that power by ``make check-ir-margin`` and ``make check-clock-drop`` on the same run's results.
+The figures below are run 17's routed design after fill, without its ECO stage, whose cells the ECO would change by a few hundred; the ECO's cells are small against the grid, so the drop should move little, but that has not been measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - At the workload's power (sign-off's ``ir``)
+     - At 1.25 times (``make check-ir-margin``)
+     - Worst clock-tree cell at 1.25 times (``make check-clock-drop``)
+   * - VDD
+     - 1.38%, 8.67 mV at the macro ``u_cstore0/u_macro`` (combining store); among standard cells 7.74 mV at the east edge (output buffers ``output949``, ``output953``)
+     - 1.72%
+     - 9.05 mV at ``clkdelay_14117157`` (a balancing buffer, top level, x 296.2 um)
+   * - VSS
+     - 1.40%, 8.82 mV at the macro ``u_sbuf1/u_macro`` (sample buffer)
+     - 1.75%
+     - 9.22 mV at ``clkbuf_leaf_116_clk_regs`` (top level, x 295.0 um)
+   * - both, at one clock-tree cell
+     -
+     -
+     - 16.73 mV, 2.65% of 0.63 V, at ``clkbuf_leaf_146_clk_regs`` (VDD drop 8.85 mV, VSS rise 7.87 mV), against 2%: fails
+
+The figures are run 17's routed design at 110.28 mW (sign-off's ``power`` check, TT), judged in the diagnostic sign-off; the margin and clock-tree checks read a repeat of its ``ir`` check.
+The limits of 2.4% and 3% a rail hold; the clock-tree limit of 2% does not, as in run 15 (2.92%).
+
+.. image:: drop_vdd.png
+
+.. image:: drop_vss.png
+
+The maps (``doc/drop_vdd.png``, ``doc/drop_vss.png``, drawn by ``scripts/drop_map.py`` from the voltage files of the ``ir`` check, black at 10 mV, macros in blue, bumps as dots) show the deepest drop in the east: over the apply lanes, between the two columns of the combining store and along the sample buffers, where the combining-store macros (4.5 mW each) and the lanes draw the most current per area and the outer bump column stands 25.8 um inside the east edge.
+The QR arithmetic, which the plan expected to draw the densest current, lies in the west and south (the rotator at x 8 to 79 and y 111 to 171 um of the core, the boundary unit at x 35 to 131 and y 9 to 48), and its drop is lower.
+
+Supply budget
+~~~~~~~~~~~~~
+
+Setup is signed off with the kit's slow corner at 0.63 V, 10% (70 mV) under the nominal 0.7 V, so timing holds wherever a cell sees at least 0.63 V between its VDD and VSS pins.
+The 70 mV are shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget
+     - Measured
+   * - the block's static drop, VDD drop plus VSS rise at one cell, at the workload's power
+     - 4.8% (30.2 mV), 2.4% a rail
+     - 16.4 mV (2.6%) at the macro ``u_cstore1/u_macro``, and 14.0 mV among the standard cells, at the east end of row 372 (run 17, sign-off's ``ir`` check)
+   * - regulator tolerance, package, bumps and the SoC's grid up to the landing pads
+     - the remaining 39.8 mV
+     - not part of this block
+
+So the slow corner covers the block's own static drop as long as the SoC keeps its share to 39.8 mV at the pads, and the cells of the block then see at least 0.63 V.
+The margin at 1.25 times the power (3% a rail, and 2% for clock-tree cells, VDD drop and VSS rise together) covers activity above the workload.
+Dynamic drop is not analysed, and the SoC's grid and package drop must be confirmed at the SoC level.
+
 Power-virus workload
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -233,3 +233,56 @@ From the second repair pass on, the router chose its tiles along the guides of t
 With up to 42 such passes allowed, the stage could have run for several more hours, so it was stopped after the sixth, without writing ``eco.odb``.
 Run 17 therefore has no ECO stage.
 To read the grid, the tree and the electrical checks on this outline, the routed database was taken through the finish, GDS, views and sign-off steps in a folder of its own, as ``eco.odb`` (below); that design carries the route's 92 violations and none of the ECO's repairs.
+
+Diagnostic sign-off of the routed database
+------------------------------------------
+
+The routed database was copied as ``eco.odb`` into a folder of its own and taken through ``make finish gds views views-check clock-tree`` with ``eco.odb`` held old (``make -o``), then ``make signoff-run`` with ``-j 12`` and the project's own checks; the finish and views ran with the scripts of commit 24c46a4 and ``signoff run`` at commit d09b499.
+The finish stage took 637 s at 5.7 GB and left 949,688 instances, 836,402 of them fill and tap cells.
+This is not a sign-off of record: the design has none of the ECO's repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 17's routed design, no ECO
+     - Run 15's final design
+   * - lock, rebuilt, size, structure, design, bench, equiv, coverage, crossings, gatesim, grid, mutants, rtl, placement, power, macros, parasitics, corners, exceptions, constrained, sdc, ir, faults
+     - pass (23 checks)
+     - pass
+   * - ir
+     - VDD 1.38% (8.67 mV at ``u_cstore0/u_macro``), VSS 1.40% (8.82 mV at ``u_sbuf1/u_macro``) at 110.28 mW
+     - VDD 1.37%, VSS 1.26% at 110.18 mW
+   * - routing
+     - open: 18 rule items and 26 shorts, nearly all between ``cs_rdata`` nets in the combining store's channel
+     - 2 M4 spacings
+   * - lvs
+     - fails: 15 shorts, from the same violations
+     - pass
+   * - drc
+     - fails: 2 M4.S.1 beside a VSS strap at (83.46, 71.26) um, on the deck's 124 windows
+     - pass
+   * - slack
+     - open: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1) and -1.5 ps at SS (3)
+     - setup +3.7 ps, hold -2.3 ps
+   * - electrical
+     - open: 95 pins over 320 ps at SS, worst ``place13185/A`` 423.2 ps
+     - 16 pins, 347.5 ps
+   * - clocks
+     - open: clock slew at TT 85.8 ps on 2 of 17,628 pins; port skew of ``clk`` 93.7 ps against 50.9 at ``u_qr_engine/chain_factor[327]_reg``
+     - clock slew 219.8 ps on 93 pins; port skew 47.9 ps
+   * - goals
+     - fails only on its stale row: the die of 57,316 um2 meets the goal
+     - 62,091 um2
+   * - record
+     - fails: ``runs/signoff.csv`` holds run 15's figures, and this run was not recorded
+     -
+
+The sign-off run took 4,091 s to its verdict, ``SIGNOFF FAIL``.
+The clock slew at TT fell from 93 pins over 60 ps to 2, with the leaf buffers kept in their registers' box and wide leaf nets split (commit ccc53f8).
+The port skew of ``clk`` is new: ``u_qr_engine/chain_factor[327]_reg``, a port register, is clocked 94 ps after the mean at SS; it was not traced.
+The routing misses confirm P1: the combining store's channel holds 2,084 pins and their hold cells in 14 um.
+
+The project's checks on the same design: four-state simulation (0 of 32 control outputs unknown), scan shift (17 chains, 17,574 flops), SLVT share (1.9%), starting utilization (51.94%) and memory BIST on ``final.v`` (both runs pass, the stuck bit reported) pass; the read check of the views passes, and each of its six planted faults fails it.
+The IR margin and clock-tree drop checks need a report that records the database, which a run with the build folder outside the checkout does not, so the ``ir`` check was run again with the folder linked into it (``--only ir``, 974 s): IR margin passes (VSS 1.75% at 1.25 times the power, against 3%), and the clock-tree drop fails at 16.73 mV (2.65% of 0.63 V) at ``clkbuf_leaf_146_clk_regs`` near the east edge, against 2% (run 15: 2.92%).
+``own-check-faults`` did not run on this design.

@@ -8,39 +8,46 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 
 ## Targets and results
 
-The block now stands on the outline of the requirements: a core of 297.216 x 185.760 um at 51.9% starting utilization and 1.6 : 1, in a die of 301.536 x 190.080 um (57,316 um2), from commit 0dadc08.
-Run 17 (`runs/17-outline-at-52.rst`) carries that outline, and the flow of commit 88062b1, from an empty build folder through the detailed route; its ECO stage and sign-off have not run.
-Sign-off figures are still those of run 15 on the earlier outline (core 304.776 x 196.560 um, die 62,091 um2): the whole `signoff run` on its final design (`runs/15-flow-to-sign-off.rst`, `runs/signoff.csv` as that run recorded it), which gave `SIGNOFF FAIL`, with 23 checks passing and routing, slack, electrical and clocks open.
+The block stands on the outline of the requirements: a core of 297.216 x 185.760 um at 51.9% starting utilization and 1.6 : 1, in a die of 301.536 x 190.080 um (57,316 um2), from commit 0dadc08.
+It is not signed off.
+Run 17 (`runs/17-outline-at-52.rst`) took that outline with the flow of commit 88062b1 from an empty build folder through the detailed route.
+Its ECO stage was stopped after six repair passes, at 27 violations, because each pass took 8 to 10 minutes.
+To read the grid, the tree and the electrical checks on the new outline, the routed database then went through the finish, GDS and views steps as it stood, and `signoff run` judged it with every check in both modes (finish and views by the scripts of commit 24c46a4, `signoff run` at commit d09b499; the "diagnostic sign-off" below). It gave `SIGNOFF FAIL`: 23 checks passed, lvs, drc, goals (a stale pending row for the die area, which now passes) and record (`runs/signoff.csv` still holds run 15's figures) failed, and routing, slack, clocks and electrical were open on their pending rows.
+That design has none of the ECO's repairs, so its routing, timing and slew figures are those of the detailed route.
+The last full sign-off of a design with its ECO stage is run 15's, on the earlier outline (core 304.776 x 196.560 um, die 62,091 um2; `runs/15-flow-to-sign-off.rst`, `runs/signoff.csv`), which gave `SIGNOFF FAIL`.
 Each row names its run.
-The picture is run 15's design after the ECO stage, with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the macros are the light blue blocks, the crossing bus runs east to west across them on M6, and the dense bands between the macro columns are the routes to their pin edges. `doc/placed.png` is the unit map of run 04's placed design.
+The picture is run 17's routed design with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the factor store and the combining store stand at the north edge, the sample buffer at the south edge, and the crossing bus runs east to west over the macros on M6.
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| outline | 52% starting utilization, 1.6 : 1; die at most 57,500 um2 | 51.94%, aspect 1.600, die 57,316 um2 (own check `make check-utilization` passes on the floorplan) | run 17 |
-| core clock | 983.04 MHz (1017.2 ps) | setup -7.78 ps (TNS -0.034 ns) after the global route's repair; +3.7 ps in sign-off on the earlier outline | runs 17, 15 |
-| hold | 0 | +5.16 ps at FF after the global route's repair; -2.3 ps at FF in sign-off on 1 of 36,999 endpoints, a scan shift path in `u_backsub` | runs 17, 15 |
-| hold buffers | hundreds, not thousands | 2,109 after the tree and 34 at the global route (run 15: 7,686 and 347), with each macro clocked 80 ps ahead of its launching registers and the kit's delay cells freed for hold repair | run 17 |
-| setup after detailed placement | 0 | -4.37 ps (TNS -0.005 ns) | run 17 |
-| clock tree at SS | balanced | setup skew 284.6 ps on estimated wires after the tree, with 1,164 delay buffers balancing its branches | run 17 |
+| outline | 52% starting utilization, 1.6 : 1; die at most 57,500 um2 | 51.94%, aspect 1.600, die 57,316 um2 (sign-off's goal passes; own check `make check-utilization` passes) | run 17, diagnostic sign-off |
+| core clock | 983.04 MHz (1017.2 ps) | setup -18.1 ps at SS on 21 of 37,103 endpoints (TNS -0.166 ns), worst `u_bist/bist_clear_reg` to `u_cstore1/u_macro/wd_in[38]`, without the ECO; +3.7 ps in run 15's sign-off | runs 17, 15 |
+| hold | 0 | -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3 endpoints), without the ECO | run 17, diagnostic sign-off |
+| hold buffers | hundreds, not thousands | 2,109 after the tree and 34 at the global route (run 15: 7,686 and 347) | run 17 |
 | global-route overflow | 0 | 0 | run 17 |
-| detailed route | no violation | run 17: 45,348 router violations after the first pass over the die, 9,212 after the second, 92 after five repair passes (2 h 15 min on 14 threads, 47.9 GB with swap); extracted, setup -18.10 ps and hold -2.71 ps; its ECO stage has not run. Run 15: 2 after the ECO route, both M4 spacings at the abutted combining-store macros, which now stand two M4 tracks apart | runs 17, 15 |
-| LVS and DRC | clean | pass: 0 shorts, 0 of 124,767 nets open; the deck's rule items pass on its 131 windows | run 15, sign-off |
+| detailed route | no violation | 92 router violations after two passes over the die and five repair passes (46.8 GB on 14 threads, with swap); the ECO stage reached 27 after six repair passes and was stopped | run 17 |
+| LVS and DRC | clean | LVS: 15 shorts, all in and beside the combining store's channel, from the route's violations; DRC: 2 M4 spacings (M4.S.1) on the deck's 124 windows; both passed in run 15 | run 17, diagnostic sign-off |
+| clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 515.0 ps; 107.7 ps (172.0 ps in all); 34.7 to 113.4 ps (`make clock-tree`) | run 17 |
+| clock slew at TT | at most 60 ps (sign-off) | 85.8 ps on 2 of 17,628 clock pins, worst `u_qr_engine/chain_factor[560]_reg` (run 15: 219.8 ps on 93) | run 17, diagnostic sign-off |
+| port skew of `clk` at SS | at most 50.9 ps (sign-off) | 93.7 ps at `u_qr_engine/chain_factor[327]_reg`, 1 of 1,333 port registers | run 17, diagnostic sign-off |
+| data slew at SS | at most 320 ps (sign-off) | 95 pins over, worst `place13185/A` at 423.2 ps, without the ECO | run 17, diagnostic sign-off |
+| power at the workload | reported | 110.28 mW, 67.05 mW of it in the macros | run 17, diagnostic sign-off |
+| static IR at the workload's power | at most 2.4% a rail (sign-off) | VDD 1.38% (8.67 mV at `u_cstore0/u_macro`), VSS 1.40% (8.82 mV at `u_sbuf1/u_macro`) | run 17, diagnostic sign-off |
+| static IR at 1.25 times that power | at most 3% a rail | VDD 1.72%, VSS 1.75% (`make check-ir-margin` passes) | run 17, own check |
+| clock-buffer drop at that load | at most 2% (VDD drop plus VSS rise) | 16.73 mV, 2.65% of 0.63 V, at `clkbuf_leaf_146_clk_regs` near the east edge (VDD drop 8.85 mV, VSS rise 7.87 mV; `make check-clock-drop` fails; run 15: 2.92%) | run 17, own check |
 | element period | at most 16 cycles | 16 cycles | bench `+test=workload` |
 | row absorption | at most 80 cycles | 70 cycles seen at the ports | bench `+test=workload` |
 | estimate rate in block order | at most 897 cycles an estimate | 260 cycles | bench `+test=estimates` |
-| SLVT share | at most 25% of cells | 2,232 of 122,552 standard cells (1.8%) on the final design | run 15, own check |
-| static IR at the workload's power | at most 2.4% a rail (sign-off) | VDD 1.37%, VSS 1.26% at 110.18 mW on the earlier outline and bump grid; run 17 has only the estimate on its placed design (377 mW of estimated activity: VDD 5.97%, VSS 7.21%, against 6.74% and 7.83% for run 14 on the same estimate) | runs 15, 17 |
-| static IR at 1.25 times that power | at most 3% a rail | VDD 1.71% | run 15, own check |
-| clock-buffer drop at that load | at most 2% (VDD drop plus VSS rise) | 18.42 mV, 2.92% of 0.63 V, at `u_backsub/delaybuf_21_clk` | run 15, own check |
-| data slew at SS | at most 320 ps (sign-off) | 16 pins over, worst 347.5 ps at `u_backsub/w_write_data[676]_reg/D` | run 15, sign-off |
-| clock slew at TT | at most 60 ps (sign-off) | 219.8 ps on 93 of 17,628 clock pins, worst `u_qr_engine/chain_factor[95]_reg` | run 15, sign-off |
-| port skew of `clk` at SS | at most 50.9 ps (sign-off) | 47.9 ps | run 15, sign-off |
-| synthesized cells | the size check's ceiling of 147,000 (1.5 times the locked 98,000) | 104,004; the requirements estimated 49,000, and the specification's size table is the plan | run 08 |
-| bench against the model | every run | 11 of 11 pass | `signoff` function checks |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff` function checks |
-| coverage | 90% lines and branches | 98.6% lines, 96.9% branches | `signoff` function checks |
-| crossings, structure, equivalence, RTL match, gate-level simulation | every check | pass on the final design | run 15, sign-off |
+| power-virus workload | all chains, both lanes at full scale, every macro, every bus bit | chains 225 to 227 rows, at most 292 cycles between write-backs; 4,896 sample beats, none off full scale or keeping its sign; every macro read and written; every `fh_in` and `fh_out` bit toggling each cycle | bench `+test=workload` |
+| memory BIST on the final netlist | passes, stuck bit caught | passes alone and beside traffic, stuck bit reported (`make bist-netlist`) | run 17, diagnostic final netlist |
+| SLVT share | at most 25% of cells | 2,133 of 113,286 standard cells (1.9%) | run 17, own check |
+| synthesized cells | the size check's ceiling of 147,000 (1.5 times the locked 98,000) | 103,993; the requirements estimated 49,000, and the specification's size table is the plan | run 17, sign-off |
+| bench against the model | every run | every run passes, on the RTL and on both netlists | run 17, diagnostic sign-off |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 17, diagnostic sign-off |
+| coverage | 90% lines and branches | 98.6% lines, 96.9% branches | run 17, diagnostic sign-off |
+| crossings, structure, equivalence, RTL match, gate-level simulation, SDC, grid, power, macros, placement, parasitics, corners | every check | pass | run 17, diagnostic sign-off |
+| hand-off views | built and read back | all eight built, `make views-check` passes, and each of its six planted faults fails it | run 17, diagnostic views |
 
 ## Status
 
@@ -50,29 +57,31 @@ Later RTL changes need a reason from a report, a review or a failing test.
 Closed:
 - the specification, the interface and the bit-exact arithmetic, with the reference model and its error analysis (`doc/accuracy.rst`);
 - the full RTL at full size, each unit with a unit bench against the model, and its freeze;
-- the self-checking top-level bench, whose eleven runs pass on the RTL and on the synthesized netlist (gate-level, from three random starts and all ones);
-- mutants (27 of 30 and 19 of 20) and coverage (98.6% of lines, 96.9% of branches) above their bars, both BIST faults caught, and coverage in CI;
+- the self-checking top-level bench, whose eleven runs pass on the RTL and, in sign-off's gate-level simulation, on the synthesized and the routed netlist;
+- the power-virus workload, measured by the bench over sign-off's power window (all four chains, full-scale alternating samples in both lanes, every macro read and written, every crossing-bus bit toggling each cycle), with five planted misses caught (`make virus-faults`);
+- memory BIST on the final netlist (`make bist-netlist`, run by `make signoff`), passing on clean arrays and reporting the planted stuck bit, on a netlist written from run 17's routed database;
+- mutants (27 of 30 and 20 of 20) and coverage (98.6% of lines, 96.9% of branches) above their bars, both BIST faults caught, and coverage in CI;
 - the constraints of both modes, held by `signoff --early` to the specification's limits;
 - synthesis that keeps every register's RTL name, so that signoff's `rtl` check passes, as do `equiv`, `structure` and `crossings`;
 - scan stitching into 17 chains with port buffers and gated `scan_out`, checked on the stitched design;
-- the outline of the requirements (51.94%, 1.600 : 1), held by the utilization check, which fails on its two planted outlines (1.7 : 1, and 50.5%); the floorplan and grid reviewed at that outline (`doc/design_review.rst`, P1 to P8);
-- the sign-off configuration for the whole run (scan as inserted, every crossing listed, the structure allowances, IR fed at the bump pads) and `make signoff`;
-- the flow from RTL to GDS and timing views, with a detailed route that steps the router through two passes over the die and then repair passes, and an ECO stage that routes its edits with repair passes;
-- hold repair in hundreds of buffers where it took thousands: 2,143 in run 17 against 8,033 in run 15;
-- stages judged by the content of their committed inputs, not by the dates of a checkout;
-- the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case; on run 15's final design all passed but the clock-tree drop.
+- the outline of the requirements (51.94%, 1.600 : 1), held by the utilization check; the floorplan and grid reviewed at that outline (`doc/design_review.rst`, P1 to P8);
+- static IR at the workload's power on the new outline and bump grid, both rails within 2.4% on run 17's routed design;
+- clock slew: 2 of 17,628 clock pins over 60 ps at TT on run 17's routed design, against 93 in run 15, since the tree stage keeps leaf buffers in their registers' box and splits wide leaf nets;
+- the hand-off views (`make views`: GDS, LEF abstract, Liberty at SS and FF each written in a session of its own, netlist, SPEF, SDC of both modes), each read back by `make views-check`, which passed on run 17's routed design, and `make views-check-faults`, whose six planted faults all failed the read there;
+- the sign-off configuration for the whole run and `make signoff`, with the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case.
 
 Open:
-- sign-off on the 52% outline: run 17 is routed, with its ECO stage and `make signoff` still to come, so the die-area goal stays in `signoff/pending` with run 15's 62,091 um2;
-- route: the detailed route's first pass leaves over 40,000 violations on a global route with no overflow, 44% of them on M2, most of them end-of-line keep-outs at cell pins, and a fifth on M4 (run 17); run 15 converged to 2 violations only after its ECO route's repair passes;
-- the detailed router's memory: a peak of 47.9 GB on 14 threads in run 17, against the machine's 47 GB, so it works only with swap; the memory grows with the windows routed in a pass, from 3.6 GB at the first pass's start (probes in the run record);
-- the combining store's 14 um channel is short of M4 tracks and rows for its 2,084 pins (P1); a floorplan with a 27.6 um channel was drawn in a trial and goes into the flow after run 17's sign-off, whose inputs it would change;
-- clock tree: setup skew about 285 ps after the tree, balanced by about 1,200 delay buffers; clock slew up to 219.8 ps at TT against 60 on run 15's design, where leaf nets were routed as signal nets (the tree stage's leaf spread, commit ccc53f8, is in run 17);
-- clock-tree drop: 2.92% against 2% at run 15's worst clock buffer; the review finds the limit at risk over a third of the area (P4), and the arithmetic is not under the half-pitch straps, since the units are not fenced;
-- hold: -2.3 ps on one scan shift path, and 16 slews over 320 ps, worst on the W write path (run 15);
+- sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 17's ECO stage was stopped after six of its repair passes (27 violations), which took 8 to 10 minutes each;
+- route: run 17's detailed route left 92 violations, which the diagnostic sign-off reads as 15 shorts (LVS) and 2 M4 spacings (DRC), in and beside the combining store's channel; the channel is now 27.6 um wide (P1, commit d09b499), and no design has been placed with it yet;
+- the detailed router's memory: 46.8 GB at 14 threads in run 17, against the machine's 47 GB, so the route needs swap. The router keeps the grids of a whole batch of windows until it writes the batch back, so the memory follows the window's area and margin, not the thread count or the allocator. The route now uses windows of 14 gcells over the die (commit 918e1e1), which held 42% less in a probe; no full route has used them;
+- timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS;
+- clocks: port skew of `clk` 93.7 ps at SS against 50.9 at `u_qr_engine/chain_factor[327]_reg`, and two clock pins over 60 ps at TT (85.8 ps); the register arrivals spread 107.7 ps (1st to 99th percentile) against the tree's target of 60, and about half of the tree's cells are dummy loads and balancing buffers;
+- clock-tree drop: 16.73 mV (2.65%) against 12.6 mV (2%) at 1.25 times the power, at the leaf buffer `clkbuf_leaf_146_clk_regs` near the east edge, where the drop maps put the deepest drop of both rails; the tree's 4,039 cells include about 2,500 dummy loads and balancing buffers that draw current where the drop is;
+- the drop maps of run 17 put the worst drop in the east, over the apply lanes, the combining store and the sample buffers, not under the QR arithmetic, so the half-pitch straps over the planned QR band (P4) are not where the drop is;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
-- four mutants survive that change no port under any input the interface allows, or only undefined data;
-- CI took 31 minutes at commit 04c84ce against the aim of 20, most of it in timing-driven global placement, which CI's build now skips (92 s at 2 threads for that step); CI has not been timed since.
+- three mutants survive (5, 6 and 28): one that only changes a constant where the clear already forces the value, one that holds the BIST's compare registers in reset (caught only by an upset of the array during a BIST run, which the bench cannot yet plant), and one case match in the QR engine's issue logic;
+- the ECO stage can run for hours: from its second repair pass on the router works along the guides of the nets in violation on about two cores;
+- release 1.0 waits for a signed-off design.
 
 ## Tests
 
@@ -82,10 +91,15 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
 CI's flow runs in `build/ci/` and places for wirelength alone (`flow/ci_global_place.tcl`), since its checks read no placement figure; the flow's own stages place for timing.
-CI passed in a fresh clone with an empty `HOME` at commit 04c84ce, in 31 minutes at low priority beside the detailed route, before that change.
+CI passed at commit adabc07 in 706 s (11.8 minutes), within the aim of 20.
+`make virus-faults` (about 11 minutes) is not part of CI.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
-`make signoff` runs the whole flow to the GDS and the views, then `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, then the project's own checks; `make signoff RECORD=1` also records `runs/signoff.csv`.
+`make signoff` runs the whole flow to the GDS and the views, reads every view back (`make views-check`), writes the clock tree's figures (`make clock-tree`), then runs `signoff run signoff/itzehoe_mmse.toml` with every check in both modes, the project's own checks with their planted faults, and memory BIST on the final netlist (`make bist-netlist`); `make signoff RECORD=1` also records `runs/signoff.csv`.
+
+## Release
+
+There is no release yet. Release 1.0 waits for a `make signoff` from a clean checkout that gives SIGNOFF PASS, or leaves only misses that three well-founded attempts have missed.
 
 ## Tools
 
