@@ -66,7 +66,6 @@ Closed:
 - scan stitching into 17 chains with port buffers and gated `scan_out`, checked on the stitched design;
 - the outline of the requirements (51.94%, 1.600 : 1), held by the utilization check; the floorplan and grid reviewed at that outline (`doc/design_review.rst`, P1 to P8);
 - static IR at the workload's power on the new outline and bump grid, both rails within 2.4% on run 17's routed design;
-- clock slew: 2 of 17,628 clock pins over 60 ps at TT on run 17's routed design, against 93 in run 15, since the tree stage keeps leaf buffers in their registers' box and splits wide leaf nets;
 - the hand-off views (`make views`: GDS, LEF abstract, Liberty at SS and FF each written in a session of its own, netlist, SPEF, SDC of both modes), each read back by `make views-check`, which passed on run 17's routed design, and `make views-check-faults`, whose six planted faults all failed the read there;
 - the sign-off configuration for the whole run and `make signoff`, with the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case.
 
@@ -75,11 +74,11 @@ Open:
 - route: run 17's detailed route left 92 violations, which the diagnostic sign-off reads as 15 shorts (LVS) and 2 M4 spacings (DRC), in and beside the combining store's channel; the channel is now 27.6 um wide (P1, commit d09b499), and no design has been placed with it yet;
 - the detailed router's memory: 46.8 GB at 14 threads in run 17, against the machine's 47 GB, so the route needs swap. The router keeps the grids of a whole batch of windows until it writes the batch back, so the memory follows the window's area and margin, not the thread count or the allocator. The route now uses windows of 14 gcells over the die (commit 918e1e1), which held 42% less in a probe; no full route has used them;
 - timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS;
-- clocks: port skew of `clk` 93.7 ps at SS against 50.9 at `u_qr_engine/chain_factor[327]_reg`, and two clock pins over 60 ps at TT (85.8 ps); the register arrivals spread 107.7 ps (1st to 99th percentile) against the tree's target of 60, and about half of the tree's cells are dummy loads and balancing buffers;
-- clock-tree drop: 16.73 mV (2.65%) against 12.6 mV (2%) at 1.25 times the power, at the leaf buffer `clkbuf_leaf_146_clk_regs` near the east edge, where the drop maps put the deepest drop of both rails; the tree's 4,039 cells include about 2,500 dummy loads and balancing buffers that draw current where the drop is;
+- clocks: port skew of `clk` 93.7 ps at SS against 50.9 at `u_qr_engine/chain_factor[327]_reg`, and two clock pins over 60 ps at TT (85.8 ps), against 93 pins in run 15 before the tree stage kept leaf buffers in their registers' box and split wide leaf nets; the register arrivals spread 107.7 ps (1st to 99th percentile) against the tree's target of 60, and about half of the tree's cells are dummy loads and balancing buffers;
+- clock-tree drop: 16.73 mV (2.65%) against 12.6 mV (2%) at 1.25 times the power, at the leaf buffer `clkbuf_leaf_146_clk_regs` near the east edge, where the drop maps put the deepest drop of both rails; about half of the tree's 5,213 cells (1,489 dummy loads of the builder and 1,015 balancing buffers) only even out its branches, and whether they add to the drop at the hot spots has not been measured;
 - the drop maps of run 17 put the worst drop in the east, over the apply lanes, the combining store and the sample buffers, not under the QR arithmetic, so the half-pitch straps over the planned QR band (P4) are not where the drop is;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
-- three mutants survive (5, 6 and 28): one that only changes a constant where the clear already forces the value, one that holds the BIST's compare registers in reset (caught only by an upset of the array during a BIST run, which the bench cannot yet plant), and one case match in the QR engine's issue logic;
+- three mutants survive, above the bars: a constant bit inverted under the clear of `u_apply.product_first` (not traced), the BIST's compare registers held in their clear (`u_bist.read_short` and its block), which only an upset of an array during a BIST run would show and the bench cannot yet plant, and a case match stuck at 1 in `u_qr_engine.issue_rotator` (not traced); a fourth, `u_bist.op_write` stuck at 1, is now caught by counting each macro's BIST reads and writes;
 - the ECO stage can run for hours: from its second repair pass on the router works along the guides of the nets in violation on about two cores;
 - release 1.0 waits for a signed-off design.
 
