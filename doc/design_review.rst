@@ -119,7 +119,7 @@ Bench runs are named by their plusargs.
      - The QR band is 5,942 um2 for 6,401 um2 of QR engine, so a region that held the rotator and boundary unit (4,602 um2) in it would start at 77.5%. The clock-tree limit of 2% at 1.25 times the power is VDD drop plus VSS rise, and in the model it fails over about a third of the free area, in the band, the back-substitution and the north-west corner.
      - serious
      - The arithmetic is not fenced. The denser straps must follow the arithmetic where the placer puts it, and clock buffers must stay out of the rows of highest current density or get local straps. Neither is in the flow yet.
-     - ``make check-clock-drop`` on sign-off's IR results; open, see ``signoff/pending``
+     - ``make check-clock-drop`` on sign-off's IR results; open, see ``signoff/pending``. On run 17's routed design the check fails at 2.65%, at a leaf buffer near the east edge, and the drop maps put the deepest drop of both rails over the apply lanes, the combining store and the sample buffers, while the rotator and the boundary unit were placed in the north-west and the south (Physical design, Static IR drop)
    * - P5
      - The crossing-bus stages' regions cover the west and east strips over the whole height, which would leave the estimate ingress 118% dense if the regions were exclusive.
      - none
