@@ -7,12 +7,15 @@
 # gcell a pass, from 0 to -6, so that a violation on one window's edge lies inside another; from round to
 # round the cost of shapes doubles (8 up to 128), the cost of a violation doubles every second round
 # (32 up to 128), and the cost of fixed shapes grows by 16 (16 up to 80). The first round has the costs
-# of the router's stock rows 3 to 9. The passes stop at zero violations or after $count passes, and the
-# procedure returns the violations left.
+# of the router's stock rows 3 to 9. The passes stop at zero violations, after $count passes, or after a
+# whole round without a new lowest count, since run 17's ECO held 27 violations through its last passes at
+# about ten minutes a pass. The procedure returns the violations left.
 proc route_repair_passes {label count} {
   set violations [drt::detailed_route_num_drvs]
   set pass 0
-  while {$violations > 0 && $pass < $count} {
+  set lowest $violations
+  set stalled 0
+  while {$violations > 0 && $pass < $count && $stalled < 7} {
     set round [expr {$pass / 7}]
     set offset [expr {-($pass % 7)}]
     set shape_cost [expr {8 << min($round, 4)}]
@@ -29,6 +32,12 @@ proc route_repair_passes {label count} {
     }
     set violations [drt::detailed_route_num_drvs]
     incr pass
+    if {$violations < $lowest} {
+      set lowest $violations
+      set stalled 0
+    } else {
+      incr stalled
+    }
     puts "${label}: repair pass $pass (offset $offset, costs $shape_cost $marker_cost $fixed_cost), $violations violations"
   }
   return $violations
