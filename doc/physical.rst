@@ -751,7 +751,7 @@ The kit has no layout of the fakeram macros, so their cells stay empty in the GD
      - ``signoff run``, then ``own-checks``, ``own-check-faults`` and ``bist-netlist``
      - ``build/signoff/itzehoe_mmse/``, ``bumps.toml``
 
-``make bist-netlist`` runs the testbench's memory BIST on the final netlist ``final.v`` in Verilator: ``+test=bist`` and ``+test=bist_traffic`` must pass on clean arrays, and with the stuck bit of ``tests/faults/bist_stuck_bit.patch`` in the 256x64 model ``+test=bist`` must end with ``BIST_STATUS`` 0010 (done, not passed).
+``make bist-netlist`` runs the testbench's memory BIST on the final netlist ``final.v`` in Verilator: ``+test=bist`` and ``+test=bist_traffic`` must pass on clean arrays (``+test=bist`` then plants a stuck cell in one macro of each kind, and each of those runs must end done and not passed), and with the stuck bit of ``tests/faults/bist_stuck_bit.patch`` in the 256x64 model ``+test=bist`` must end with ``BIST_STATUS`` 0010 (done, not passed).
 The cells are functional models without delay, written by Yosys from the SS Liberty of the three flavors, with the clock gates and the flop with asynchronous set and reset modelled in ``sim/asap7_cells.v``, because ``read_liberty`` cannot build the first and the second must apply a reset that is low from the start.
 No SDF is read, so the run checks function and not timing, which the timing sign-off covers.
 On a netlist written from run 17's routed database it built in about 8 minutes at 2 GB and each run took seconds.

@@ -14,6 +14,12 @@ package macro_activity;
   longint  macro_writes [MACROS];
   int      macro_last_write [MACROS];
 
+  // a stuck cell that the testbench plants for a BIST run, in the macro whose enrolment returned stuck_macro
+  int      stuck_macro = -1;
+  int      stuck_word = 0;
+  int      stuck_bit = 0;
+  bit      stuck_value = 1'b0;
+
   function automatic int macro_enrol(string name, string kind);
     int index;
     index = macro_count;
@@ -51,7 +57,12 @@ module fakeram_256x128 (
   input  logic          ce_in
 );
 
+  import macro_activity::*;
+
   logic [127:0] memory [256];
+  int activity_index;
+
+  initial activity_index = macro_enrol($sformatf("%m"), "fakeram_256x128");
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -60,15 +71,14 @@ module fakeram_256x128 (
       end
       rd_out <= memory[addr_in];
     end
+
+    // after the write, so that a write to the stuck cell never changes it
+    if (stuck_macro == activity_index) begin
+      memory[stuck_word][stuck_bit] <= stuck_value;
+    end
   end
 
   // access counts
-  import macro_activity::*;
-
-  int activity_index;
-
-  initial activity_index = macro_enrol($sformatf("%m"), "fakeram_256x128");
-
   always @(posedge clk) begin
     if (ce_in === 1'b1) macro_access(activity_index, we_in === 1'b1, int'(addr_in));
   end

@@ -837,6 +837,31 @@ module itzehoe_mmse_tb;
     end
   endtask
 
+  // a stuck cell must leave BIST done and not passed
+  task automatic bist_stuck_cell(string kind, int word, int bit_index, bit value);
+    bit running_seen;
+    int macro;
+    macro = -1;
+    for (int i = 0; i < macro_activity::macro_count; i++) begin
+      if (macro_activity::macro_kinds[i] == kind) macro = i;
+    end
+    if (macro < 0) fail($sformatf("no %s macro reports its accesses, so no cell can be planted", kind));
+    note($sformatf("BIST with bit %0d of word %0d stuck at %0d in %s", bit_index, word, value, macro_activity::macro_names[macro]));
+    macro_activity::stuck_word = word;
+    macro_activity::stuck_bit = bit_index;
+    macro_activity::stuck_value = value;
+    macro_activity::stuck_macro = macro;
+    bist_request(1'b1);
+    wait_cycles(30);
+    expect_inputs_stopped = 1'b1;
+    bist_wait(4'b0010, 4'b1111, 40000, running_seen);
+    apb_expect_soon(STATUS, 32'h05, 32'h1F);
+    macro_activity::stuck_macro = -1;
+    expect_inputs_stopped = 1'b0;
+    bist_request(1'b0);
+    bist_wait(4'b0000, 4'b1111, 10000, running_seen);
+  endtask
+
   // phases and resets
   task automatic advance_phase();
     phase++;
@@ -1321,6 +1346,11 @@ module itzehoe_mmse_tb;
     bist_wait(4'b0000, 4'b1111, 10000, running_seen);
     wait_phase_complete(200000);
     check_counters(3);
+
+    // one stuck cell in each kind of macro
+    bist_stuck_cell("fakeram_256x64", 200, 17, 1'b1);
+    bist_stuck_cell("fakeram_256x128", 0, 127, 1'b0);
+    bist_stuck_cell("fakeram7_64x256", 63, 250, 1'b0);
   endtask
 
   task automatic test_bist_traffic();

@@ -78,7 +78,7 @@ Open:
 - clock-tree drop: 16.73 mV (2.65%) against 12.6 mV (2%) at 1.25 times the power, at the leaf buffer `clkbuf_leaf_146_clk_regs` near the east edge, where the drop maps put the deepest drop of both rails; about half of the tree's 5,213 cells (1,489 dummy loads of the builder and 1,015 balancing buffers) only even out its branches, and whether they add to the drop at the hot spots has not been measured;
 - the drop maps of run 17 put the worst drop in the east, over the apply lanes, the combining store and the sample buffers, not under the QR arithmetic, so the half-pitch straps over the planned QR band (P4) are not where the drop is;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
-- three mutants survive, above the bars: a constant bit inverted under the clear of `u_apply.product_first` (not traced), the BIST's compare registers held in their clear (`u_bist.read_short` and its block), which only an upset of an array during a BIST run would show and the bench cannot yet plant, and a case match stuck at 1 in `u_qr_engine.issue_rotator` (not traced); a fourth, `u_bist.op_write` stuck at 1, is now caught by counting each macro's BIST reads and writes;
+- two mutants survive, above the bars, and neither changes anything that the specification defines at the ports: the clear value of `u_apply.product_first` reaches only `m_det_tdata` while `m_det_tvalid` is 0, where the interface leaves the data undefined, and a case match stuck at 1 in `u_qr_engine.issue_rotator` issues rotations whose results no later step reads (a per-cycle trace of every port in six tests showed no difference with valid data); the BIST's compare of the combining store (`u_bist.read_short`) is now caught by BIST runs with a stuck cell planted in one macro of each kind, and `u_bist.op_write` stuck at 1 by counting each macro's BIST reads and writes;
 - the ECO stage can run for hours: from its second repair pass on the router works along the guides of the nets in violation on about two cores;
 - release 1.0 waits for a signed-off design.
 
