@@ -53,13 +53,13 @@ $(BUILD)/eco_edits.tcl: $(BUILD)/routed.odb flow/eco_plan.tcl flow/mend_hold.tcl
 # When the router stops with DRT-1231 on a pin, the pin is listed in eco_reroute.txt, its net is routed
 # again in the next attempt (flow/eco.tcl), and each attempt's log is kept; at most ECO_ATTEMPTS attempts.
 # The list belongs to one plan, so a new plan starts it empty
-ECO_ATTEMPTS ?= 4
+ECO_ATTEMPTS ?= 6
 $(BUILD)/eco.odb: private OPENROAD := openroad -no_init -exit -threads 14
 $(BUILD)/eco.odb: $(BUILD)/eco_edits.tcl flow/eco.tcl flow/route_steps.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  if $(call TIME,eco) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > $(BUILD)/logs/eco.out 2>&1; then exit 0; fi; \
 	  cp $(BUILD)/logs/eco.log $(BUILD)/logs/eco_attempt$$attempt.log; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/logs/eco.log); \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/logs/eco.out | head -1); \
 	  if [ -z "$$pin" ]; then grep -E '^Error|ERROR' $(BUILD)/logs/eco.out; exit 1; fi; \
 	  if grep -qxF "$$pin" $(BUILD)/eco_reroute.txt 2>/dev/null; then echo "eco: DRT-1231 again at $$pin"; exit 1; fi; \
 	  echo "eco: attempt $$attempt stopped with DRT-1231 at $$pin"; echo "$$pin" >> $(BUILD)/eco_reroute.txt; \

@@ -122,24 +122,12 @@ detailed_route -output_drc $reports/eco_drc.rpt -single_step_dr -verbose 1
 # window 14 gcells (flow/route.tcl), 3 maze passes, shape cost 8, no violation cost, fixed-shape cost 8,
 # cost decay 0.95, ripup mode 3 (nets without wires only), along the guides.
 # A pin whose one access point lies across a window's edge stops the pass with DRT-1231 (run 17: four
-# pins on nets without edits, in four starts of the stage). The windows already routed keep their
-# wires, so the pass is run again with its windows four gcells further on, and routes only what is left
+# pins on nets without edits, in four starts of the stage). The router cannot go on after that error:
+# run 18's pass, started again in the same process, aborted in initDR_mergeBoundaryPin. So the stage
+# ends, and its recipe (flow/backend.mk) lists the pin and starts it again
 source [file dirname [info script]]/route_steps.tcl
-set first_passes 4
-for {set pass 0} {$pass < $first_passes} {incr pass} {
-  set offset [expr {-4 * $pass}]
-  if {![catch {drt::step_dr 14 $offset 3 8 0 8 0.95 3 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] && ![string match "*does not have access point*" $message]} {
-    error $message
-  }
-  puts "eco route: first pass at offset $offset stopped: $message"
-}
-if {$pass == $first_passes} {
-  error "eco: every one of $first_passes first passes stopped at a pin without an access point"
-}
-puts "eco route: first pass at offset $offset, [drt::detailed_route_num_drvs] violations"
+drt::step_dr 14 0 3 8 0 8 0.95 3 1
+puts "eco route: first pass, [drt::detailed_route_num_drvs] violations"
 route_repair_passes "eco route" $::env(ECO_REPAIR_PASSES)
 drt::step_end
 if {![design_is_routed]} {
