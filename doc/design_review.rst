@@ -3,7 +3,7 @@ Design review
 
 The architecture was reviewed before any design work by reviewers who had no part in it, working concrete cases through it.
 Findings R1 to R12 come from that review, and S1 to S5 from a later review of the same design, whose fixes are stated in the Interface document.
-P1 to P8 come from a review of the floorplan and power grid at the 52% outline, which worked the changed plan's cases with the kit's LEFs and a resistive model of the M8 and M9 mesh fitted to run 15's IR figures (within 10%).
+P1 to P8 come from a review of the floorplan and power grid at the 52% outline, and P9 from run 18's detailed route. The review worked the changed plan's cases with the kit's LEFs and a resistive model of the M8 and M9 mesh fitted to run 15's IR figures (within 10%).
 Bench runs are named by their plusargs.
 
 .. list-table::
@@ -140,3 +140,8 @@ Bench runs are named by their plusargs.
      - minor
      - The spacing is stated as 1.0 um, so that a change of width is seen to break it.
      - signoff's DRC, which passed on run 15
+   * - P9
+     - The QR engine's clock gates sit near the middle of the engine, which is the 14 um channel between the factor-store columns ``u_fstore1`` and ``u_fstore2``, and the tree builder puts each gated clock's root buffer beside its gate. In run 18 about 80 BUFx12 roots and 35 gates stood in two boxes of that channel, and all 245 violations left by the detailed route lay there.
+     - serious
+     - Keep clock gates and tree roots out of the macro channels, by a placement blockage or a region for the gates. Not in the flow yet.
+     - the detailed route's violation report of each run

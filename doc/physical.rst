@@ -696,10 +696,12 @@ Each round of seven repair passes shifts the windows by one gcell a pass, so tha
 The router reads no violations back from a database: on run 12's ``eco.odb``, which stores its 8,472, a repair pass found none and did nothing, so the pass over the whole die cannot be skipped.
 In run 15 the ECO's router stopped twice with DRT-1231 (a pin without an access point), at the ``SE`` pins of two ``SDFHx1`` registers on nets that the edits had not touched, once in the pass over the whole die and once in a repair pass.
 The router keeps only the access points inside a window's routing box, so a pin whose one access point lies just across the window's edge stops it when its net is routed there.
-A pass so stopped now ends, and the next, with its windows further on, goes on: a repair pass one gcell further (``flow/route_steps.tcl``), and the pass over the die four gcells further, at most four times (``flow/eco.tcl``), since the windows already routed keep their wires and only what is left is routed.
-The stage's recipe still lists a pin that stops the whole stage in ``eco_reroute.txt`` and starts it again with that pin's net routed again too (``flow/backend.mk``, at most ``ECO_ATTEMPTS``, 4).
-In run 17 the ECO's route stopped four times so, each at another pin on a net without edits, before the catch in the pass over the die was written; the fifth start met no stop, so neither catch has yet run on this design.
-From its second repair pass on, the router worked along the guides of the nets in violation on about two cores, and each pass took 8 to 10 minutes however few violations were left (27 after six passes), so ``ECO_REPAIR_PASSES`` (42) can hold the stage for hours.
+The router cannot go on after that error in the same process: in run 18 the pass over the die, started again four gcells further on, aborted in ``initDR_mergeBoundaryPin``.
+So a stop in the pass over the die ends the stage, and its recipe lists the pin in ``eco_reroute.txt`` and starts the stage again with that pin's net routed again too (``flow/backend.mk``, at most ``ECO_ATTEMPTS``, 6).
+The recipe reads the pin from the stage's output, since the router's log file does not hold the error.
+A repair pass still ends at such a stop and the next goes on one gcell further (``flow/route_steps.tcl``); no repair pass has met one yet.
+In run 17 the ECO's route stopped four times so, each at another pin on a net without edits, and the fifth start met no stop.
+From its second repair pass on, the router works along the guides of the nets in violation on about two cores, and each pass takes 8 to 13 minutes however few violations are left, so the repair passes stop after a round of seven without a new lowest count, or after ``ECO_REPAIR_PASSES`` (42).
 The stage then extracts ``eco.spef`` and reports timing and slew on it.
 
 ``flow/finish.tcl`` reads ``eco.odb``, fills every gap, connects the supplies, and stops unless every site of every row is taken.
