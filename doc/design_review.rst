@@ -118,8 +118,8 @@ Bench runs are named by their plusargs.
    * - P4
      - The QR band is 5,942 um2 for 6,401 um2 of QR engine, so a region that held the rotator and boundary unit (4,602 um2) in it would start at 77.5%. The clock-tree limit of 2% at 1.25 times the power is VDD drop plus VSS rise, and in the model it fails over about a third of the free area, in the band, the back-substitution and the north-west corner.
      - serious
-     - The arithmetic is not fenced. The denser straps must follow the arithmetic where the placer puts it, and clock buffers must stay out of the rows of highest current density or get local straps. Neither is in the flow yet.
-     - ``make check-clock-drop`` on sign-off's IR results; open, see ``signoff/pending``. On run 17's routed design the check fails at 2.65%, at a leaf buffer near the east edge, and the drop maps put the deepest drop of both rails over the apply lanes, the combining store and the sample buffers, while the rotator and the boundary unit were placed in the north-west and the south (Physical design, Static IR drop)
+     - The arithmetic is not fenced. Run 17 showed that the deepest drop lay in the east, not under the arithmetic, so M5 and M6 straps run at half pitch and M7 at twice its density over the whole core (Physical design, Power grid).
+     - ``make check-clock-drop`` on sign-off's IR results; open, see ``signoff/pending``. On run 17's routed design the check fails at 2.65%, at a leaf buffer near the east edge, and the drop maps put the deepest drop of both rails over the apply lanes, the combining store and the sample buffers, while the rotator and the boundary unit were placed in the north-west and the south (Physical design, Static IR drop). A probe on run 17's placement read 10.7 mV at the worst buffer with the denser grid, against 15.3 mV
    * - P5
      - The crossing-bus stages' regions cover the west and east strips over the whole height, which would leave the estimate ingress 118% dense if the regions were exclusive.
      - none
@@ -128,7 +128,7 @@ Bench runs are named by their plusargs.
    * - P6
      - The plan put the half-pitch straps over the QR band, but the grid draws the M5 ones over the band's width for the whole core height and the M6 ones over its height for the whole width.
      - minor
-     - The Physical design document states the straps as drawn.
+     - The Physical design document stated the straps as drawn. The band is gone since the half-pitch straps cover the whole core (P4).
      - ``flow/pdn.tcl``, read
    * - P7
      - The 14 um channel was justified by tap cells, but the kit's tap placement puts end caps at both ends of every row segment and taps every 25 um, so narrow rows also get taps.

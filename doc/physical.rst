@@ -184,20 +184,20 @@ Power grid
      -
      - 0.54
    * - M5
-     - vertical straps; half pitch over the QR band's width (x 20 to 136 of the reference core), for the whole core height
+     - vertical straps
      - 0.12
      - 0.072
-     - 5.4 (2.7)
+     - 2.7
    * - M6
-     - horizontal straps; half pitch over the QR band's height (y 36 to 74 of the reference core), for the whole core width
+     - horizontal straps
      - 0.288
      - 0.096
-     - 5.4 (2.7)
+     - 2.7
    * - M7
      - vertical straps from M6 to M8
      - 0.544
      - 0.544
-     - 10.8
+     - 5.4
    * - M8
      - horizontal straps, 62% of the layer
      - 1.6
@@ -209,10 +209,13 @@ Power grid
      - 1.0
      - 5.2
 
-M5 and M6 use the kit's pitch of 5.4 um.
-Over the QR band (x 20 to 136, y 36 to 74 of the reference core) a second set of M5 and M6 straps lies midway between them.
-The straps are drawn from edge to edge, so the added M5 straps run the whole height of the core and the added M6 straps its whole width.
-No crossing-bus pin lies in the band's height, so the added M6 straps take no bus track.
+M5 and M6 run at half the kit's pitch of 5.4 um, and M7 at half its earlier 10.8 um, over the whole core.
+Up to run 18 the kit's pitch held everywhere except over the QR band, where a second set of M5 and M6 straps lay midway between the others.
+On run 17's routed design that grid let the clock-tree buffers drop 2.65% at 1.25 times the workload's power, at a leaf buffer near the east edge and far from the band.
+A probe fed each cell its power from that run's sign-off and compared grids on the same placement, with the bumps as sources (``analyze_power_grid``, not part of the flow).
+Its worst drop of any clock-tree buffer, VDD drop plus VSS rise, was 15.3 mV for the grid of run 17, 13.3 mV with M5 at half pitch, 12.1 mV with M7 denser as well, and 10.7 mV with M5, M6 and M7 all denser, against 12.6 mV.
+The probe reads about 9% below sign-off's sources at that buffer, so only the last grid leaves a margin.
+The denser M5 and M6 straps take about twice the tracks of the kit's grid on those layers, and the M2 to M5 via stacks block an M3 track under each M5 strap.
 M8 and M9 carry power only, and their straps (1.6 um at a 5.2 um pitch) are as wide as the layer's spacing table allows at its 1.0 um minimum spacing for wide metal.
 The core's M5 straps run across every macro and are joined by vias to the macro's M4 supply pins.
 The core grid draws no via inside a macro's halo in the grid generator, which is 0.5 um on every side.

@@ -8,31 +8,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails, M5 and M6 at the kit pitch, M7 ties M6 to the wide M8 and M9 straps that the bumps land on
+# core grid: rails, M5 and M6 at half the kit pitch and M7 at twice its density over the whole core, with
+# wide M8 and M9 straps that the bumps land on. At the kit pitch with denser straps over the QR band only, the
+# clock-tree buffers dropped 2.7% at 1.25 times the power virus, deepest in the east, away from that band
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
-
-# half pitch over the QR band (x 20 to 136, y 36 to 74 of a 256 x 160 um core), midway between the straps
-# of the kit's pitch; pdngen draws them from edge to edge, so the M5 ones run the core's height and the M6 ones its width
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set scale_x [expr {double([$core dx]) / $dbu / 256.0}]
-set scale_y [expr {double([$core dy]) / $dbu / 160.0}]
-proc band_straps {layer width spacing offset low high} {
-  set first [expr {int(ceil(($low - $offset - 2.7) / 5.4))}]
-  set last [expr {int(floor(($high - $offset - 2.7) / 5.4))}]
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch 5.4 \
-    -offset [expr {$offset + 2.7 + 5.4 * $first}] -number_of_straps [expr {$last - $first + 1}]
-}
-band_straps M5 0.12 0.072 0.3 [expr {20 * $scale_x}] [expr {136 * $scale_x}]
-band_straps M6 0.288 0.096 0.513 [expr {36 * $scale_y}] [expr {74 * $scale_y}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
