@@ -567,6 +567,12 @@ The builder left some leaf buffers up to 30 um outside their registers' box, and
 Once registers that share a net with other clock cells have their own buffer (below), each leaf buffer that stands more than 5 um outside its registers' box moves to their median, and each leaf net whose registers span more than 40 um (half-perimeter) is halved along its longer side, with a copy of its buffer on the same input net driving the far half from that half's median (``spread_leaf_nets`` in ``flow/balance_tree.tcl``).
 On run 15's stitched design this moved 96 buffers and split 132 nets; on a global route of the result 11 register clock pins exceeded 60 ps at SS, at most 92 ps, against 154 and 200 ps on a global route of run 15's own tree (probes, ``runs/15-flow-to-sign-off.rst``).
 
+Clock gates and tree buffers are moved out of every channel under 20 um wide between two macros.
+The QR engine's clock gates are placed near the engine's middle, which is the channel between ``u_fstore1`` and ``u_fstore2``, and the builder puts the roots of the gated trees there too: in run 18 that 14 um channel held about 80 ``BUFx12`` roots and 35 gates in two clusters, and all 245 violations that the detailed route left (P9).
+Right after the build, each clock gate and each buffer or inverter on a clock net that stands in such a channel moves to just beyond the channel's open end.
+In run 19 this moved 300 cells, and after the stage's legalization and its later leaf and delay buffers the channel held 160 clock cells (13 gates, 112 ``BUFx12``) against run 18's 326 (46 and 207); the global route then had no overflow, with setup +0.02 ps and hold +5.29 ps after repair.
+Legalizing the tree with the channels blocked and every other cell in them held left no clock cell there, but the tree grew longer (setup -182 ps before repair against -120) and the global route's repair loop ended with congestion, so that variant is not in the flow.
+
 The builder balances the gated branches against the free ones only coarsely, and the core registers arrived from 446 to 572 ps at SS (first to 99th percentile).
 The stage therefore balances the tree itself.
 A register that shares its net with other clock cells first gets a ``BUFx12_ASAP7_75t_L`` of its own, so that a delay ahead of one branch reaches no other.

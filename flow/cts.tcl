@@ -26,6 +26,57 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # the global route detours long clock nets, whose wire delay grows with the square of their length, so no
 # net of the tree may span much more than 50 um
 repair_clock_nets -max_wire_length 50
+
+# The QR engine's clock gates and the roots of their gated trees land near the engine's middle, in the
+# 14 um channel between two factor-store columns: in run 18, 80 BUFx12 roots and 35 gates there held
+# every violation that the detailed route left. Clock gates and tree buffers in a channel narrower than
+# 20 um between two macros move to just beyond the channel's open end. The legalizer puts about half of
+# them back (run 19); blocking the channels while it ran left the global route congested
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set channels {}
+foreach left $macros {
+  foreach right $macros {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    set low [expr {max([$left yMin], [$right yMin])}]
+    set high [expr {min([$left yMax], [$right yMax])}]
+    if {$gap > 0 && $gap < 20 * $dbu && $high > $low} {
+      lappend channels [list [$left xMax] $low [$right xMin] $high]
+    }
+  }
+}
+set moved_out 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set clock_cell [string match ICG* $master]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {!$clock_cell || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      if {$y0 - $dbu > [$core yMin]} {
+        set target [expr {$y0 - 2 * $dbu}]
+      } else {
+        set target [expr {$y1 + $dbu}]
+      }
+      $inst setLocation $x $target
+      incr moved_out
+      break
+    }
+  }
+}
+puts "cts: [llength $channels] macro channels under 20 um, $moved_out clock cells moved out of them"
 write_db $out/tree.odb
 
 # the builder balances gated branches against free ones only coarsely: the core registers arrived from
