@@ -143,5 +143,5 @@ Bench runs are named by their plusargs.
    * - P9
      - The QR engine's clock gates sit near the middle of the engine, which is the 14 um channel between the factor-store columns ``u_fstore1`` and ``u_fstore2``, and the tree builder puts each gated clock's root buffer beside its gate. In run 18 about 80 BUFx12 roots and 35 gates stood in two boxes of that channel, and all 245 violations left by the detailed route lay there.
      - serious
-     - Keep clock gates and tree roots out of the macro channels, by a placement blockage or a region for the gates. Not in the flow yet.
+     - The tree stage moves clock gates and tree buffers out of channels under 20 um right after the build. The legalizer puts about half back: 160 clock cells stayed in that channel at run 19's global route, against 326. Blocking the channels during legalization cleared them but congested the global route.
      - the detailed route's violation report of each run

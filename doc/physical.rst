@@ -708,7 +708,7 @@ The router keeps only the access points inside a window's routing box, so a pin 
 The router cannot go on after that error in the same process: in run 18 the pass over the die, started again four gcells further on, aborted in ``initDR_mergeBoundaryPin``.
 So a stop in the pass over the die ends the stage, and its recipe lists the pin in ``eco_reroute.txt`` and starts the stage again with that pin's net routed again too (``flow/backend.mk``, at most ``ECO_ATTEMPTS``, 6).
 The recipe reads the pin from the stage's output, since the router's log file does not hold the error.
-A repair pass still ends at such a stop and the next goes on one gcell further (``flow/route_steps.tcl``); no repair pass has met one yet.
+A repair pass still ends at such a stop and the next goes on one gcell further (``flow/route_steps.tcl``); in run 18 the third repair pass stopped so, and the fourth went on without an abort.
 In run 17 the ECO's route stopped four times so, each at another pin on a net without edits, and the fifth start met no stop.
 From its second repair pass on, the router works along the guides of the nets in violation on about two cores, and each pass takes 8 to 13 minutes however few violations are left, so the repair passes stop after a round of seven without a new lowest count, or after ``ECO_REPAIR_PASSES`` (42).
 The stage then extracts ``eco.spef`` and reports timing and slew on it.

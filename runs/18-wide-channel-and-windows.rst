@@ -82,3 +82,18 @@ The box at x 138 to 149, y 110 to 119 um holds 38 BUFx12 and 12 ICGx2, the roots
 The clock gates of the QR engine's groups are placed near the middle of the engine, which lies in this channel between two factor-store columns, and the tree builder puts each gated clock's root buffer beside its gate, so about 80 large buffers and 35 gates share a 14 um channel with the factor store's read data.
 The clock nets of those buffers fan out in every direction on M2 and M3, so the router cannot clear the pin accesses there.
 Keeping the clock gates and tree roots out of the macro channels (a placement blockage or a region for the gates) is the candidate fix; it is not in the flow yet.
+
+ECO stage
+---------
+
+The ECO plan (323 s, 5.1 GB) read the routed database at setup +2.91 ps and hold -18.90 ps at FF, and found 28 buffers for slew on 24 nets, 3 resized cells, and 41 hold buffers.
+On its own estimates, after legalization, it left setup at -13.61 ps and hold at -0.95 ps.
+
+The first start of the ECO's route stopped with DRT-1231 at ``u_est_ingress/chain_rows[1207]_reg/SE``, a pin of a net without edits, 80 to 90% into its pass over the die (16.5 min).
+The pass was then started again in the same process four gcells further on, as commit 2d0aef2 had it, and the router aborted at once in ``FlexDR::initDR_mergeBoundaryPin`` (signal 6).
+The recipe did not restart the stage, because it looked for the pin in the router's log file, which does not hold the error.
+Both are fixed (commit 167a035): a stop in the pass over the die ends the stage, and the recipe reads the pin from the stage's output, lists it and starts again, up to six times.
+The second start, with that pin's net routed again, ran its pass over the die to 1,714 violations (24 min) at 35.4 GB, and its repair passes left 589, 304, 304 and 249.
+The third repair pass stopped with DRT-1231 at ``u_qr_engine/chain_factor[603]_reg/SI``, and the fourth went on one gcell further without an abort, so the catch in the repair passes has now run once.
+The stage grew to 42 GB, with 13 GB in swap, and was stopped in its fifth repair pass, so no ``eco.odb`` was written and run 18 has no sign-off.
+With two routes started side by side, no page had gone to swap even at under 1 GB free; why the ECO's pages did go was not traced.

@@ -166,3 +166,21 @@ Runs
      - 0
      - 45,348 router violations after the first pass over the die, 9,212 after the second, 92 after five repair passes
      - 30,255 with the macros, at global route
+   * - 18 wide combining-store channel, route windows of 14 gcells
+     - d1babcc; route passes 56e9a88, ECO restart 167a035
+     - ECO route, stopped in its fifth repair pass
+     - +0.16 at global route, +2.91 after the detailed route (flow's extraction)
+     - 0 at global route
+     - +3.04 at global route, -18.90 after the detailed route (flow's extraction)
+     - 0
+     - 29,628 router violations after the first pass over the die, 7,803 after the second, 245 after five repair passes, all in the factor store's channel; 1,714 after the ECO's pass over the die, 249 after four repair passes
+     - 30,157 with the macros, at global route
+   * - 19 denser power grid, clock cells out of the macro channels
+     - aa56d95 (grid), 68122f7 (clock tree)
+     - global route; the route was stopped for memory, and a second clock-tree variant failed at the global route with congestion
+     - +0.02 at global route
+     - 0 at global route
+     - +5.29 at global route
+     - 0
+     - not routed
+     - 30,179 with the macros, at global route

@@ -9,12 +9,13 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 ## Targets and results
 
 The block stands on the outline of the requirements: a core of 297.216 x 185.760 um at 51.9% starting utilization and 1.6 : 1, in a die of 301.536 x 190.080 um (57,316 um2), from commit 0dadc08.
-It is not signed off.
-Run 17 (`runs/17-outline-at-52.rst`) took that outline with the flow of commit 88062b1 from an empty build folder through the detailed route.
-Its ECO stage was stopped after six repair passes, at 27 violations, because each pass took 8 to 10 minutes.
-To read the grid, the tree and the electrical checks on the new outline, the routed database then went through the finish, GDS and views steps as it stood, and `signoff run` judged it with every check in both modes (finish and views by the scripts of commit 24c46a4, `signoff run` at commit d09b499; the "diagnostic sign-off" below). It gave `SIGNOFF FAIL`: 23 checks passed, lvs, drc, goals (a stale pending row for the die area, which now passes) and record (`runs/signoff.csv` still holds run 15's figures) failed, and routing, slack, clocks and electrical were open on their pending rows.
+It is not signed off, and no design on this outline has yet been through its ECO stage and `make signoff`.
+Run 18 (`runs/18-wide-channel-and-windows.rst`) took the flow of commit d1babcc, with the 27.6 um combining-store channel, from an empty build folder through the detailed route, which left 245 violations, all in two clusters of clock gates and tree roots in the factor store's channel (P9); its ECO stage was still in its repair passes (249 violations after four) when it was stopped, so run 18 has no sign-off.
+Run 17 (`runs/17-outline-at-52.rst`) took the same outline with the flow of commit 88062b1 through the detailed route; its ECO stage was stopped after six repair passes, at 27 violations.
+To read the grid, the tree and the electrical checks on the new outline, run 17's routed database then went through the finish, GDS and views steps as it stood, and `signoff run` judged it with every check in both modes (finish and views by the scripts of commit 24c46a4, `signoff run` at commit d09b499; the "diagnostic sign-off" below). It gave `SIGNOFF FAIL`: 23 checks passed, lvs, drc, goals (a stale pending row for the die area, which now passes) and record (`runs/signoff.csv` still holds run 15's figures) failed, and routing, slack, clocks and electrical were open on their pending rows.
 That design has none of the ECO's repairs, so its routing, timing and slew figures are those of the detailed route.
 The last full sign-off of a design with its ECO stage is run 15's, on the earlier outline (core 304.776 x 196.560 um, die 62,091 um2; `runs/15-flow-to-sign-off.rst`, `runs/signoff.csv`), which gave `SIGNOFF FAIL`.
+The flow at the head of this repository differs from run 18's in its power grid (M5 and M6 at half pitch and M7 at twice its density over the whole core) and in its clock-tree stage, which moves clock gates and tree buffers out of the macro channels after the build (about half return in legalization); no run has been routed with either yet.
 Each row names its run.
 The picture is run 17's routed design with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the factor store and the combining store stand at the north edge, the sample buffer at the south edge, and the crossing bus runs east to west over the macros on M6.
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
@@ -24,9 +25,9 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | outline | 52% starting utilization, 1.6 : 1; die at most 57,500 um2 | 51.94%, aspect 1.600, die 57,316 um2 (sign-off's goal passes; own check `make check-utilization` passes) | run 17, diagnostic sign-off |
 | core clock | 983.04 MHz (1017.2 ps) | setup -18.1 ps at SS on 21 of 37,103 endpoints (TNS -0.166 ns), worst `u_bist/bist_clear_reg` to `u_cstore1/u_macro/wd_in[38]`, without the ECO; +3.7 ps in run 15's sign-off | runs 17, 15 |
 | hold | 0 | -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3 endpoints), without the ECO | run 17, diagnostic sign-off |
-| hold buffers | hundreds, not thousands | 2,109 after the tree and 34 at the global route (run 15: 7,686 and 347) | run 17 |
-| global-route overflow | 0 | 0 | run 17 |
-| detailed route | no violation | 92 router violations after two passes over the die and five repair passes (46.8 GB on 14 threads, with swap); the ECO stage reached 27 after six repair passes and was stopped | run 17 |
+| hold buffers | hundreds, not thousands | 2,721 after the tree and 56 at the global route (run 17: 2,109 and 34; run 15: 7,686 and 347) | run 18 |
+| global-route overflow | 0 | 0; setup +0.16 ps and hold +3.04 ps at FF after the global route's repair | run 18 |
+| detailed route | no violation | 245 router violations after two passes over the die and five repair passes (35.3 GB on 14 threads), all in the factor store's channel (P9); run 17: 92, and its ECO stage reached 27 after six repair passes and was stopped | run 18 |
 | LVS and DRC | clean | LVS: 15 shorts, all in and beside the combining store's channel, from the route's violations; DRC: 2 M4 spacings (M4.S.1) on the deck's 124 windows; both passed in run 15 | run 17, diagnostic sign-off |
 | clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 515.0 ps; 107.7 ps (172.0 ps in all); 34.7 to 113.4 ps (`make clock-tree`) | run 17 |
 | clock slew at TT | at most 60 ps (sign-off) | 85.8 ps on 2 of 17,628 clock pins, worst `u_qr_engine/chain_factor[560]_reg` (run 15: 219.8 ps on 93) | run 17, diagnostic sign-off |
@@ -44,7 +45,7 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | SLVT share | at most 25% of cells | 2,133 of 113,286 standard cells (1.9%) | run 17, own check |
 | synthesized cells | the size check's ceiling of 147,000 (1.5 times the locked 98,000) | 103,993; the requirements estimated 49,000, and the specification's size table is the plan | run 17, sign-off |
 | bench against the model | every run | every run passes, on the RTL and on both netlists | run 17, diagnostic sign-off |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 17, diagnostic sign-off |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (run 17's diagnostic sign-off: 27 of 30) | `signoff run --only bench,mutants` on the bench of commit ddb4247 |
 | coverage | 90% lines and branches | 98.6% lines, 96.9% branches | run 17, diagnostic sign-off |
 | crossings, structure, equivalence, RTL match, gate-level simulation, SDC, grid, power, macros, placement, parasitics, corners | every check | pass | run 17, diagnostic sign-off |
 | hand-off views | built and read back | all eight built, `make views-check` passes, and each of its six planted faults fails it | run 17, diagnostic views |
@@ -60,7 +61,7 @@ Closed:
 - the self-checking top-level bench, whose eleven runs pass on the RTL and, in sign-off's gate-level simulation, on the synthesized and the routed netlist;
 - the power-virus workload, measured by the bench over sign-off's power window (all four chains, full-scale alternating samples in both lanes, every macro read and written, every crossing-bus bit toggling each cycle), with five planted misses caught (`make virus-faults`);
 - memory BIST on the final netlist (`make bist-netlist`, run by `make signoff`), passing on clean arrays and reporting the planted stuck bit, on a netlist written from run 17's routed database;
-- mutants (27 of 30 and 20 of 20) and coverage (98.6% of lines, 96.9% of branches) above their bars, both BIST faults caught, and coverage in CI;
+- mutants (28 of 30 and 20 of 20 with the bench of commit ddb4247, in `signoff run --only bench,mutants`; 27 of 30 in run 17's diagnostic sign-off) and coverage (98.6% of lines, 96.9% of branches) above their bars, both BIST faults caught, and coverage in CI;
 - the constraints of both modes, held by `signoff --early` to the specification's limits;
 - synthesis that keeps every register's RTL name, so that signoff's `rtl` check passes, as do `equiv`, `structure` and `crossings`;
 - scan stitching into 17 chains with port buffers and gated `scan_out`, checked on the stitched design;
@@ -70,16 +71,15 @@ Closed:
 - the sign-off configuration for the whole run and `make signoff`, with the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case.
 
 Open:
-- sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 17's ECO stage was stopped after six of its repair passes (27 violations), which took 8 to 10 minutes each;
-- route: run 17's detailed route left 92 violations, which the diagnostic sign-off reads as 15 shorts (LVS) and 2 M4 spacings (DRC), in and beside the combining store's channel; the channel is now 27.6 um wide (P1, commit d09b499), and no design has been placed with it yet;
-- the detailed router's memory: 46.8 GB at 14 threads in run 17, against the machine's 47 GB, so the route needs swap. The router keeps the grids of a whole batch of windows until it writes the batch back, so the memory follows the window's area and margin, not the thread count or the allocator. The route now uses windows of 14 gcells over the die (commit 918e1e1), which held 42% less in a probe; no full route has used them;
-- timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS;
+- sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 18's ECO stage started again after a DRT-1231 stop and was still in its repair passes (249 violations after four) when it had to stop;
+- route: run 18's detailed route left 245 violations, all in two clusters in the 14 um channel between the factor-store columns `u_fstore1` and `u_fstore2`, where about 80 BUFx12 tree roots and 35 clock gates of the QR engine stood (P9); the combining store's 27.6 um channel (P1) held none. The clock-tree stage at the head moves clock gates and tree buffers out of channels under 20 um, which left 160 clock cells in that channel against 326 at run 19's global route (no overflow, setup +0.02 ps); whether the route clears there is not known;
+- the detailed router's memory: 35.3 GB at 14 threads in run 18 with windows of 14 gcells over the die (run 17: 47.9 GB with windows of 7), and the ECO's route 35.4 GB. The machine's swap takes no pages, so two routes cannot run side by side;
+- timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS; run 18's routed design reads setup +2.91 ps and hold -18.9 ps at FF on the flow's own extraction, before its ECO;
 - clocks: port skew of `clk` 93.7 ps at SS against 50.9 at `u_qr_engine/chain_factor[327]_reg`, and two clock pins over 60 ps at TT (85.8 ps), against 93 pins in run 15 before the tree stage kept leaf buffers in their registers' box and split wide leaf nets; the register arrivals spread 107.7 ps (1st to 99th percentile) against the tree's target of 60, and about half of the tree's cells are dummy loads and balancing buffers;
-- clock-tree drop: 16.73 mV (2.65%) against 12.6 mV (2%) at 1.25 times the power, at the leaf buffer `clkbuf_leaf_146_clk_regs` near the east edge, where the drop maps put the deepest drop of both rails; about half of the tree's 5,213 cells (1,489 dummy loads of the builder and 1,015 balancing buffers) only even out its branches, and whether they add to the drop at the hot spots has not been measured;
-- the drop maps of run 17 put the worst drop in the east, over the apply lanes, the combining store and the sample buffers, not under the QR arithmetic, so the half-pitch straps over the planned QR band (P4) are not where the drop is;
+- clock-tree drop: 16.73 mV (2.65%) against 12.6 mV (2%) at 1.25 times the power in run 17, at the leaf buffer `clkbuf_leaf_146_clk_regs` near the east edge, where the drop maps put the deepest drop of both rails. The grid at the head has M5 and M6 straps at half pitch and M7 at twice its density over the whole core; a probe on run 17's placement with its sign-off power put the worst clock-tree buffer at 10.7 mV with it, against 15.3 mV with run 17's grid, and no routed design has it yet;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - two mutants survive, above the bars, and neither changes anything that the specification defines at the ports: the clear value of `u_apply.product_first` reaches only `m_det_tdata` while `m_det_tvalid` is 0, where the interface leaves the data undefined, and a case match stuck at 1 in `u_qr_engine.issue_rotator` issues rotations whose results no later step reads (a per-cycle trace of every port in six tests showed no difference with valid data); the BIST's compare of the combining store (`u_bist.read_short`) is now caught by BIST runs with a stuck cell planted in one macro of each kind, and `u_bist.op_write` stuck at 1 by counting each macro's BIST reads and writes;
-- the ECO stage can run for hours: from its second repair pass on the router works along the guides of the nets in violation on about two cores;
+- the ECO stage can run for hours: from its second repair pass on the router works along the guides of the nets in violation on about two cores, 8 to 13 minutes a pass, so the repair passes now stop after a round of seven without a new lowest count; a DRT-1231 stop in its pass over the die ends the stage, which its recipe starts again with the pin's net rerouted (up to six starts);
 - release 1.0 waits for a signed-off design.
 
 ## Tests
@@ -90,7 +90,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
 CI's flow runs in `build/ci/` and places for wirelength alone (`flow/ci_global_place.tcl`), since its checks read no placement figure; the flow's own stages place for timing.
-CI passed at commit adabc07 in 706 s (11.8 minutes), within the aim of 20.
+CI passed at commit d1babcc in 627 s (10.5 minutes), within the aim of 20.
 `make virus-faults` (about 11 minutes) is not part of CI.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
