@@ -78,16 +78,17 @@ module mmse_apb_regs (
     end
   end
 
-  // read data and the address check are registered in the setup phase, so that no input reaches an output
+  // read data and the address check are registered in the setup phase, so that no input reaches an output;
+  // a setup phase at the reset's last edge is kept, since its access phase is the first edge out of reset
   always_ff @(posedge pclk) begin
-    if (apb_clear) begin
-      prdata <= '0;
-      unmapped <= 1'b0;
-      commit_go <= 1'b0;
-    end else if (setup) begin
+    if (setup) begin
       prdata <= read_value;
       unmapped <= !mapped;
       commit_go <= commit_write;
+    end else if (apb_clear) begin
+      prdata <= '0;
+      unmapped <= 1'b0;
+      commit_go <= 1'b0;
     end else begin
       unmapped <= 1'b0;
       commit_go <= 1'b0;
@@ -120,7 +121,8 @@ module mmse_apb_regs (
   end
 
   // a resend waits while a commit is set up, since the commit sends the new bundle anyway
-  assign commit_accept = access && commit_go && !cfg_pending;
+  // a commit whose access phase falls in the reset has no effect, as the register writes there
+  assign commit_accept = access && commit_go && !cfg_pending && !apb_clear;
   assign resend = cfg_needed && loaded && !cfg_pending && !(setup && commit_write);
   assign cfg_send = commit_accept || resend;
 

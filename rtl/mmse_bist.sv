@@ -81,8 +81,10 @@ module mmse_bist (
       aborted <= 1'b0;
     end else begin
       case (state)
+        // after a clear: a standing request reports aborted, then done a cycle later, until the request falls
         WAIT_LOW: begin
           aborted <= request;
+          done <= request && aborted;
           if (!request) begin
             state <= IDLE;
           end

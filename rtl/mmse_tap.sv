@@ -76,19 +76,27 @@ module mmse_tap (
     end
   end
 
-  // instruction register
+  // instruction register: captured and shifted on the rising edge of tck
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= '0;
-      instruction <= IDCODE;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: instruction <= IDCODE;
         CAPTURE_IR: ir_shift <= 4'b0001;
         SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR: instruction <= ir_shift;
         default: ;
       endcase
+    end
+  end
+
+  // the instruction is latched on the falling edge of tck in Update-IR and set to IDCODE in Test-Logic-Reset (IEEE 1149.1)
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -112,8 +120,9 @@ module mmse_tap (
     end
   end
 
-  // bist request, dropped in test-logic-reset so that the test logic releases the memories
-  always_ff @(posedge tck or negedge trst_n) begin
+  // bist request, latched on the falling edge of tck in Update-DR so that it takes effect with tck stopped low there,
+  // and dropped in Test-Logic-Reset so that the test logic releases the memories
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

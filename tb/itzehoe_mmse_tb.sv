@@ -74,7 +74,7 @@ module itzehoe_mmse_tb;
   logic          pready;
   logic          pslverr;
   logic          tck = 1'b0;
-  logic          trst_n = 1'b0;
+  logic          trst_n = 1'b1;
   logic          tms = 1'b1;
   logic          tdi = 1'b0;
   logic          tdo;
@@ -197,6 +197,10 @@ module itzehoe_mmse_tb;
   task automatic note(string text);
     $display("%0.3f ns: %s", $realtime, text);
   endtask
+
+  // power-up: trst_n falls at 1 ns rather than starting low, so that the TAP's asynchronous reset sees an edge,
+  // as a level held low from power-up resets it in silicon
+  initial #1 trst_n = 1'b0;
 
   // clocks
   initial begin

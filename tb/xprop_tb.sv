@@ -9,7 +9,7 @@ module xprop_tb;
   logic          tck = 1'b0;
   logic          rst_n = 1'b0;
   logic          presetn = 1'b0;
-  logic          trst_n = 1'b0;
+  logic          trst_n = 1'b1;
 
   logic [63:0]   s_smp_tdata = '0;
   logic [8:0]    s_smp_tuser = '0;
@@ -157,7 +157,8 @@ module xprop_tb;
     end
     $display("xprop: %0d of %0d control bits unknown before reset", start_unknown, CONTROLS);
 
-    // power-up: every reset low with the clocks running
+    // power-up: every reset low with the clocks running; trst_n falls here so that the TAP's asynchronous reset sees an edge
+    trst_n = 1'b0;
     #20 trst_n = 1'b1;
     repeat (8) @(posedge pclk);
     presetn = 1'b1;
