@@ -71,6 +71,7 @@ $(BUILD)/reports/ir.rpt: $(BUILD)/placed.odb flow/ir.tcl flow/constraints.tcl $(
 ci-place: $(BUILD)/global.odb floorplan-faults
 	$(OPENROAD) -log $(BUILD)/logs/shift_check.log flow/shift_check.tcl > /dev/null
 	openroad -python -exit scripts/check_floorplan.py --odb $(BUILD)/global.odb --flow flow
+	openroad -python -exit -threads 1 scripts/start_utilization.py --odb $(BUILD)/floorplan.odb
 
 # the check must name every planted fault
 floorplan-faults: $(BUILD)/global.odb
@@ -85,6 +86,10 @@ floorplan-faults: $(BUILD)/global.odb
 	! openroad -python -exit scripts/check_floorplan.py --odb $(BUILD)/global.odb --flow flow --stitched \
 	  > $(BUILD)/logs/floorplan_unstitched.txt 2>&1
 	grep -q "scan: no chain stitched" $(BUILD)/logs/floorplan_unstitched.txt
+	OUT=$(BUILD) openroad -no_init -exit -threads 1 -log $(BUILD)/logs/outline_faults.log tests/cases/outline_faults.tcl > /dev/null
+	! openroad -python -exit -threads 1 scripts/start_utilization.py --odb $(BUILD)/outline_loose.odb \
+	  > $(BUILD)/logs/outline_loose.txt 2>&1
+	grep -q "UTILIZATION FAIL: .*utilization [0-9.]* points from 52%" $(BUILD)/logs/outline_loose.txt
 
 clean-flow:
 	rm -rf $(BUILD)
