@@ -421,7 +421,8 @@ module itzehoe_mmse_tb;
     if (expect_est_stopped && s_est_tready) fail("s_est_tready is 1 while no configuration can have arrived");
     if (expect_no_output && m_det_tvalid) fail("a detected beat was started while the egress is stopped");
 
-    if (det_waiting && !clear_before) begin
+    // a core reset withdraws a waiting beat from its first cycle on
+    if (det_waiting && !clear_now && !clear_before) begin
       if (!m_det_tvalid || {m_det_tlast, m_det_tuser, m_det_tdata} !== det_waiting_beat) begin
         fail("a detected beat changed or was withdrawn before it was accepted");
       end
@@ -613,6 +614,12 @@ module itzehoe_mmse_tb;
                             output logic [31:0] read_data, output bit error);
     @(posedge pclk);
     #1;
+    apb_transfer(write, address, data, read_data, error);
+  endtask
+
+  // setup phase driven now and sampled at the next pclk edge
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error);
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -663,6 +670,21 @@ module itzehoe_mmse_tb;
       if ((data & mask) === (expected & mask)) break;
       if ($realtime - start > timeout_ns) fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
     end
+  endtask
+
+  // presetn is low across three pclk edges and rises before edge j, so the apb logic leaves reset at edge j + 2.
+  // The transfer's access phase falls at edge j + access_edge.
+  task automatic apb_reset_then_access(int access_edge, input bit write, input logic [11:0] address, input logic [31:0] data,
+                                       output logic [31:0] read_data, output bit error);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (access_edge - 1) @(posedge pclk);
+    #1;
+    apb_transfer(write, address, data, read_data, error);
   endtask
 
   task automatic program_config(int index);
@@ -776,7 +798,7 @@ module itzehoe_mmse_tb;
     tap_step(1'b0, 1'b0, bit_out);
   endtask
 
-  task automatic shift_dr(logic [63:0] data, int length, output logic [63:0] captured);
+  task automatic shift_dr(logic [63:0] data, int length, output logic [63:0] captured, input bit stop_in_update = 1'b0);
     bit bit_out;
     if (tap_state != RUN_TEST_IDLE) fail("tap not idle before a data scan");
     captured = '0;
@@ -788,7 +810,7 @@ module itzehoe_mmse_tb;
       captured[i] = bit_out;
     end
     tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
+    if (!stop_in_update) tap_step(1'b0, 1'b0, bit_out);
   endtask
 
   task automatic tap_instruction(logic [3:0] code);
@@ -839,6 +861,30 @@ module itzehoe_mmse_tb;
       if (status[1] && value[1]) fail($sformatf("BIST finished with BIST_STATUS %b, expected %b", status, value));
       if ($realtime - start > timeout_ns) fail($sformatf("BIST_STATUS reads %b, expected %b under mask %b", status, value, mask));
     end
+  endtask
+
+  // done must follow an abort within 20 us, never without aborted, and hold until the request falls
+  task automatic bist_abort_check();
+    logic [3:0] status;
+    bit running_seen;
+    real start;
+    start = $realtime;
+    status = '0;
+    while (!status[1]) begin
+      if ($realtime - start > 20000) fail($sformatf("BIST_STATUS reads %b 20 us after the abort, not done", status));
+      bist_status(status);
+      if (status[1] && !status[3]) fail($sformatf("BIST_STATUS reads %b, done without aborted", status));
+    end
+    note($sformatf("BIST_STATUS %b after %0.0f ns of polling", status, $realtime - start));
+    for (int capture = 0; capture < 3; capture++) begin
+      if (capture > 0) bist_status(status);
+      if ((status & 4'b1011) !== 4'b1010) fail($sformatf("BIST_STATUS reads %b after the abort, expected aborted, done and not running", status));
+    end
+    apb_expect_soon(STATUS, 32'h15, 32'h17);
+    expect_inputs_stopped = 1'b0;
+    bist_request(1'b0);
+    bist_wait(4'b0000, 4'b1111, 10000, running_seen);
+    apb_expect_soon(STATUS, 32'h01, 32'h1F);
   endtask
 
   // a stuck cell must leave BIST done and not passed
@@ -939,9 +985,21 @@ module itzehoe_mmse_tb;
   endtask
 
   task automatic pulse_core_reset(int low_cycles);
-    assert_core_reset();
-    if (low_cycles > 3) wait_cycles(low_cycles - 3);
-    rst_n = 1'b1;
+    if (low_cycles >= 3) begin
+      assert_core_reset();
+      wait_cycles(low_cycles - 3);
+      rst_n = 1'b1;
+    end else begin
+      // shorter than assert_core_reset, which moves the phase on three cycles after rst_n falls
+      control_point();
+      rst_n = 1'b0;
+      wait_cycles(low_cycles);
+      rst_n = 1'b1;
+      wait_cycles(3 - low_cycles);
+      advance_phase();
+      est_hold = 1'b0;
+      smp_hold = 1'b0;
+    end
   endtask
 
   // stop both drivers right after the sample stream has taken the beat before the wanted one, and offer
@@ -1532,6 +1590,162 @@ module itzehoe_mmse_tb;
     expect_config_registers(5);
   endtask
 
+  task automatic test_tap_update();
+    logic [63:0] captured;
+    bit running_seen;
+    longint stop_cycle;
+    gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 80;
+    bring_up(1'b1);
+    wait_phase_complete(200000);
+    check_counters(0);
+
+    // IEEE 1149.1 latches the request on the falling edge of tck in Update-DR, and tck may stop low there
+    note("BIST requested with tck stopped low in Update-DR");
+    tap_instruction(IR_BIST_CTRL);
+    shift_dr(64'h1, 1, captured, 1'b1);
+    stop_cycle = cycle;
+    apb_expect_soon(STATUS, 32'h02, 32'h02, 8000);
+    expect_inputs_stopped = 1'b1;
+    apb_expect_soon(STATUS, 32'h0D, 32'h1F, 8000);
+    note($sformatf("BIST done and passed %0d cycles after tck stopped", cycle - stop_cycle));
+    if (cycle - stop_cycle < 2560) fail($sformatf("BIST finished %0d cycles after the request, faster than March C-", cycle - stop_cycle));
+
+    advance_phase();
+    expect_inputs_stopped = 1'b0;
+    tap_idle();
+    bist_request(1'b0);
+    bist_wait(4'b0000, 4'b1111, 10000, running_seen);
+    wait_phase_complete(200000);
+    check_counters(1);
+  endtask
+
+  task automatic test_bist_abort();
+    logic [63:0] captured;
+    bit running_seen;
+    gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 80;
+    bring_up(1'b1);
+    wait_phase_complete(200000);
+    check_counters(0);
+
+    // march c- cut by the shortest core reset
+    note("two-cycle core reset in the middle of BIST");
+    bist_request(1'b1);
+    wait_cycles(30);
+    expect_inputs_stopped = 1'b1;
+    bist_wait(4'b0001, 4'b0001, 10000, running_seen);
+    wait_cycles(300);
+    pulse_core_reset(2);
+    bist_abort_check();
+
+    // the engine still waits for a held detected beat, so the memories are not taken yet
+    wait_det_done(10, 40000);
+    ready_mode = 2;
+    wait_det_valid(4000);
+    note("six-cycle core reset while BIST waits for a held detected beat");
+    bist_request(1'b1);
+    wait_cycles(30);
+    expect_inputs_stopped = 1'b1;
+    bist_wait(4'b0001, 4'b0001, 10000, running_seen);
+    if (!m_det_tvalid) fail("the held detected beat was withdrawn before the core reset");
+    pulse_core_reset(6);
+    ready_mode = 1;
+    bist_abort_check();
+    wait_phase_complete(200000);
+    check_counters(2);
+
+    // request rising while the core is in reset
+    note("BIST requested during a core reset");
+    tap_instruction(IR_BIST_CTRL);
+    assert_core_reset();
+    expect_inputs_stopped = 1'b1;
+    shift_dr(64'h1, 1, captured);
+    wait_cycles(20);
+    release_core_reset();
+    bist_abort_check();
+    wait_phase_complete(200000);
+    check_counters(3);
+  endtask
+
+  task automatic test_apb_first_access();
+    logic [31:0] data;
+    bit error;
+    int misses;
+    gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 70;
+    bring_up(1'b1);
+    wait_phase_complete(200000);
+    check_counters(0);
+
+    // access phase at the last edge of the reset
+    note("apb transfers whose access phase falls in the apb reset");
+    apb_reset_then_access(1, 1'b1, CTRL, 32'h0, data, error);
+    apb_expect(CTRL, 32'h3, 32'h3);
+    apb_reset_then_access(1, 1'b1, COMMIT, 32'h1, data, error);
+    apb_expect(COMMIT, 32'h0, 32'h3);
+
+    // access phase at the first edge out of reset, with every transfer checked before the test fails
+    note("apb transfers whose access phase is the first edge out of the apb reset");
+    misses = 0;
+    apb_reset_then_access(2, 1'b1, CTRL, 32'h1, data, error);
+    apb_read(CTRL, data);
+    if (error !== 1'b0 || data[1:0] !== 2'h1) begin
+      $display("error: write of 1 to CTRL: pslverr %0d, CTRL then reads %h", error, data);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b1, NOISE_VAR, 32'h2_5A5A, data, error);
+    apb_read(NOISE_VAR, data);
+    if (error !== 1'b0 || data[17:0] !== 18'h2_5A5A) begin
+      $display("error: write of 25a5a to NOISE_VAR: pslverr %0d, NOISE_VAR then reads %h", error, data);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b0, VERSION, 32'h0, data, error);
+    if (error !== 1'b0 || data !== 32'h0001_0000) begin
+      $display("error: read of VERSION: prdata %h, pslverr %0d", data, error);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b0, 12'h030, 32'h0, data, error);
+    if (error !== 1'b1 || data !== 32'h0) begin
+      $display("error: read of unlisted address 030: prdata %h, pslverr %0d", data, error);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b1, 12'h030, 32'hFFFF_FFFF, data, error);
+    if (error !== 1'b1) begin
+      $display("error: write of unlisted address 030: pslverr %0d", error);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b1, COMMIT, 32'h1, data, error);
+    apb_read(COMMIT, data);
+    if (error !== 1'b0 || data[1] !== 1'b1) begin
+      $display("error: write of 1 to COMMIT: pslverr %0d, COMMIT then reads %h", error, data);
+      misses++;
+    end
+    if (misses != 0) fail($sformatf("%0d transfers at the first pclk edge out of the apb reset went wrong", misses));
+    apb_expect_soon(COMMIT, 32'h2, 32'h3);
+
+    // the holding register now holds the reset values, so estimates wait until the case's bundle is committed.
+    // STATUS is read well after the reset, because a read can still show a value from before it.
+    note("core reset after the commit at the first edge");
+    est_hold = 1'b1;
+    control_point();
+    rst_n = 1'b0;
+    wait_cycles(3);
+    advance_phase();
+    wait_cycles(7);
+    rst_n = 1'b1;
+    wait_cycles(5000);
+    apb_expect(STATUS, 32'h1, 32'h1);
+    apb_expect_soon(COMMIT, 32'h2, 32'h3);
+    commit_config(1);
+    est_hold = 1'b0;
+    wait_phase_complete(200000);
+    check_counters(1);
+  endtask
+
   // watchdog
   initial begin
     if (!$value$plusargs("limit_ns=%f", limit_ns)) limit_ns = 100000.0;
@@ -1630,6 +1844,13 @@ module itzehoe_mmse_tb;
       seed = 1;
       case_name = test_name;
     end
+
+    // these tests run on the traffic of another test's case
+    case (test_name)
+      "tap_update", "bist_abort": case_name = "bist";
+      "apb_first_access": case_name = "apb_reset";
+      default: ;
+    endcase
     void'($urandom(seed));
     load_case();
     note($sformatf("test %s, case %s, clk period %0.4f ns", test_name, case_name, period_ns));
@@ -1645,6 +1866,9 @@ module itzehoe_mmse_tb;
       "bist_traffic": test_bist_traffic();
       "slots": test_slots();
       "config": test_config();
+      "tap_update": test_tap_update();
+      "bist_abort": test_bist_abort();
+      "apb_first_access": test_apb_first_access();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
