@@ -83,10 +83,8 @@
       "+test=core_reset",
       "+test=resume",
       "+test=apb_reset",
-      "+test=apb_first_access",
       "+test=bist",
       "+test=bist_traffic",
-      "+test=tap_update",
       "+test=bist_abort",
       "+test=slots",
       "+test=config"

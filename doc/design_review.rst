@@ -44,7 +44,7 @@ Bench runs are named by their plusargs.
      - A synchronous TAP reset never acts while ``tck`` is parked, so a power-up value could start BIST in operation. A core reset during BIST cleared the core side while the TAP still requested, and BIST restarted after the ports were ready and overwrote an accepted beat.
      - serious
      - TAP flops reset asynchronously from ``trst_n`` and stay outside the chains. A core reset aborts BIST, which reports aborted, and the streams stay not ready until the synchronized request is 0.
-     - ``+test=bist`` with ``trst_n`` pulsed and ``tck`` parked during a run, and a core reset during a run, then traffic; ``+test=bist_traffic`` with ``trst_n`` pulsed in traffic
+     - ``+test=bist`` with ``trst_n`` pulsed and ``tck`` parked during a run, and a core reset during a run, then traffic; ``+test=bist_traffic`` with ``trst_n`` pulsed in traffic; ``+test=bist_abort``: core resets in the March run, while an output beat is held and under a rising request, each polled until done with aborted, then a run requested with ``tck`` stopped after its falling edge in Update-DR
    * - R7
      - A core reset after beat 2 of an element made beats 3 and 4 the start of the next element, shifting every later element. The apply stage then waited for a matrix lost with the reset, and the ring filled in 4,096 cycles. A tracking estimate after the reset read a factor that was not valid.
      - serious
@@ -54,7 +54,7 @@ Bench runs are named by their plusargs.
      - After ``rst_n`` was pulsed alone, the core's copy of the configuration returned to reset values and no APB write resent it. The next estimates used ``alpha`` and ``sigma`` of 0 while APB read back the programmed values. Separate transfers could also combine a new ``beta`` with an old ``alpha``.
      - serious
      - The configuration crosses as one bundle. The APB side sends it again after a core reset, ``s_est_tready`` stays 0 until it has arrived, and APB writes complete on ``pclk``.
-     - ``+test=core_reset``, ``+test=config`` and ``+test=apb_reset``: ``lambda`` programmed, ``rst_n`` pulsed alone in traffic, outputs checked against the model, APB writes while ``rst_n`` is held
+     - ``+test=core_reset``, ``+test=config`` and ``+test=apb_reset``: ``lambda`` programmed, ``rst_n`` pulsed alone in traffic, outputs checked against the model, APB writes while ``rst_n`` is held, and in ``+test=apb_reset`` ``COMMIT``, a ``VERSION`` read and an unlisted address at the first ``pclk`` edge out of the ``presetn`` reset
    * - R9
      - With VDD and VSS bumps alternating on the 50 um grid, each rail's bumps are 70.7 um apart. A sheet model fitted to a drop measured on this kit gave about 2.6% at the block's floor of 1.05 W/mm2 from macros and bus, against 2.4% at power-virus load, and more under the north-edge macros.
      - serious

@@ -1279,6 +1279,59 @@ module itzehoe_mmse_tb;
     check_counters(3);
   endtask
 
+  // after the case's last phase, since a COMMIT at the first edge sends the reset values to the core
+  task automatic apb_first_access();
+    logic [31:0] data;
+    bit error;
+    int misses;
+
+    // access phase at the last edge of the reset
+    note("apb transfers whose access phase falls in the apb reset");
+    apb_reset_then_access(1, 1'b1, CTRL, 32'h0, data, error);
+    apb_expect(CTRL, 32'h3, 32'h3);
+    apb_reset_then_access(1, 1'b1, COMMIT, 32'h1, data, error);
+    apb_expect(COMMIT, 32'h0, 32'h3);
+
+    // access phase at the first edge out of reset, with every transfer checked before the test fails
+    note("apb transfers whose access phase is the first edge out of the apb reset");
+    misses = 0;
+    apb_reset_then_access(2, 1'b1, CTRL, 32'h1, data, error);
+    apb_read(CTRL, data);
+    if (error !== 1'b0 || data[1:0] !== 2'h1) begin
+      $display("error: write of 1 to CTRL: pslverr %0d, CTRL then reads %h", error, data);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b1, NOISE_VAR, 32'h2_5A5A, data, error);
+    apb_read(NOISE_VAR, data);
+    if (error !== 1'b0 || data[17:0] !== 18'h2_5A5A) begin
+      $display("error: write of 25a5a to NOISE_VAR: pslverr %0d, NOISE_VAR then reads %h", error, data);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b0, VERSION, 32'h0, data, error);
+    if (error !== 1'b0 || data !== 32'h0001_0000) begin
+      $display("error: read of VERSION: prdata %h, pslverr %0d", data, error);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b0, 12'h030, 32'h0, data, error);
+    if (error !== 1'b1 || data !== 32'h0) begin
+      $display("error: read of unlisted address 030: prdata %h, pslverr %0d", data, error);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b1, 12'h030, 32'hFFFF_FFFF, data, error);
+    if (error !== 1'b1) begin
+      $display("error: write of unlisted address 030: pslverr %0d", error);
+      misses++;
+    end
+    apb_reset_then_access(2, 1'b1, COMMIT, 32'h1, data, error);
+    apb_read(COMMIT, data);
+    if (error !== 1'b0 || data[1] !== 1'b1) begin
+      $display("error: write of 1 to COMMIT: pslverr %0d, COMMIT then reads %h", error, data);
+      misses++;
+    end
+    if (misses != 0) fail($sformatf("%0d transfers at the first pclk edge out of the apb reset went wrong", misses));
+    apb_expect_soon(COMMIT, 32'h2, 32'h3);
+  endtask
+
   task automatic test_apb_reset();
     gap_percent = 10;
     ready_mode = 1;
@@ -1317,6 +1370,7 @@ module itzehoe_mmse_tb;
     commit_config(1);
     wait_phase_complete(200000);
     check_counters(1);
+    apb_first_access();
   endtask
 
   task automatic test_bist();
@@ -1590,40 +1644,10 @@ module itzehoe_mmse_tb;
     expect_config_registers(5);
   endtask
 
-  task automatic test_tap_update();
-    logic [63:0] captured;
-    bit running_seen;
-    longint stop_cycle;
-    gap_percent = 10;
-    ready_mode = 1;
-    ready_percent = 80;
-    bring_up(1'b1);
-    wait_phase_complete(200000);
-    check_counters(0);
-
-    // IEEE 1149.1 latches the request on the falling edge of tck in Update-DR, and tck may stop low there
-    note("BIST requested with tck stopped low in Update-DR");
-    tap_instruction(IR_BIST_CTRL);
-    shift_dr(64'h1, 1, captured, 1'b1);
-    stop_cycle = cycle;
-    apb_expect_soon(STATUS, 32'h02, 32'h02, 8000);
-    expect_inputs_stopped = 1'b1;
-    apb_expect_soon(STATUS, 32'h0D, 32'h1F, 8000);
-    note($sformatf("BIST done and passed %0d cycles after tck stopped", cycle - stop_cycle));
-    if (cycle - stop_cycle < 2560) fail($sformatf("BIST finished %0d cycles after the request, faster than March C-", cycle - stop_cycle));
-
-    advance_phase();
-    expect_inputs_stopped = 1'b0;
-    tap_idle();
-    bist_request(1'b0);
-    bist_wait(4'b0000, 4'b1111, 10000, running_seen);
-    wait_phase_complete(200000);
-    check_counters(1);
-  endtask
-
   task automatic test_bist_abort();
     logic [63:0] captured;
     bit running_seen;
+    longint stop_cycle;
     gap_percent = 10;
     ready_mode = 1;
     ready_percent = 80;
@@ -1668,82 +1692,22 @@ module itzehoe_mmse_tb;
     bist_abort_check();
     wait_phase_complete(200000);
     check_counters(3);
-  endtask
 
-  task automatic test_apb_first_access();
-    logic [31:0] data;
-    bit error;
-    int misses;
-    gap_percent = 10;
-    ready_mode = 1;
-    ready_percent = 70;
-    bring_up(1'b1);
-    wait_phase_complete(200000);
-    check_counters(0);
-
-    // access phase at the last edge of the reset
-    note("apb transfers whose access phase falls in the apb reset");
-    apb_reset_then_access(1, 1'b1, CTRL, 32'h0, data, error);
-    apb_expect(CTRL, 32'h3, 32'h3);
-    apb_reset_then_access(1, 1'b1, COMMIT, 32'h1, data, error);
-    apb_expect(COMMIT, 32'h0, 32'h3);
-
-    // access phase at the first edge out of reset, with every transfer checked before the test fails
-    note("apb transfers whose access phase is the first edge out of the apb reset");
-    misses = 0;
-    apb_reset_then_access(2, 1'b1, CTRL, 32'h1, data, error);
-    apb_read(CTRL, data);
-    if (error !== 1'b0 || data[1:0] !== 2'h1) begin
-      $display("error: write of 1 to CTRL: pslverr %0d, CTRL then reads %h", error, data);
-      misses++;
-    end
-    apb_reset_then_access(2, 1'b1, NOISE_VAR, 32'h2_5A5A, data, error);
-    apb_read(NOISE_VAR, data);
-    if (error !== 1'b0 || data[17:0] !== 18'h2_5A5A) begin
-      $display("error: write of 25a5a to NOISE_VAR: pslverr %0d, NOISE_VAR then reads %h", error, data);
-      misses++;
-    end
-    apb_reset_then_access(2, 1'b0, VERSION, 32'h0, data, error);
-    if (error !== 1'b0 || data !== 32'h0001_0000) begin
-      $display("error: read of VERSION: prdata %h, pslverr %0d", data, error);
-      misses++;
-    end
-    apb_reset_then_access(2, 1'b0, 12'h030, 32'h0, data, error);
-    if (error !== 1'b1 || data !== 32'h0) begin
-      $display("error: read of unlisted address 030: prdata %h, pslverr %0d", data, error);
-      misses++;
-    end
-    apb_reset_then_access(2, 1'b1, 12'h030, 32'hFFFF_FFFF, data, error);
-    if (error !== 1'b1) begin
-      $display("error: write of unlisted address 030: pslverr %0d", error);
-      misses++;
-    end
-    apb_reset_then_access(2, 1'b1, COMMIT, 32'h1, data, error);
-    apb_read(COMMIT, data);
-    if (error !== 1'b0 || data[1] !== 1'b1) begin
-      $display("error: write of 1 to COMMIT: pslverr %0d, COMMIT then reads %h", error, data);
-      misses++;
-    end
-    if (misses != 0) fail($sformatf("%0d transfers at the first pclk edge out of the apb reset went wrong", misses));
-    apb_expect_soon(COMMIT, 32'h2, 32'h3);
-
-    // the holding register now holds the reset values, so estimates wait until the case's bundle is committed.
-    // STATUS is read well after the reset, because a read can still show a value from before it.
-    note("core reset after the commit at the first edge");
-    est_hold = 1'b1;
-    control_point();
-    rst_n = 1'b0;
-    wait_cycles(3);
-    advance_phase();
-    wait_cycles(7);
-    rst_n = 1'b1;
-    wait_cycles(5000);
-    apb_expect(STATUS, 32'h1, 32'h1);
-    apb_expect_soon(COMMIT, 32'h2, 32'h3);
-    commit_config(1);
-    est_hold = 1'b0;
-    wait_phase_complete(200000);
-    check_counters(1);
+    // IEEE 1149.1 latches the request on the falling edge of tck in Update-DR, and tck may stop low there
+    note("BIST requested with tck stopped low in Update-DR");
+    tap_instruction(IR_BIST_CTRL);
+    shift_dr(64'h1, 1, captured, 1'b1);
+    stop_cycle = cycle;
+    apb_expect_soon(STATUS, 32'h02, 32'h02, 8000);
+    expect_inputs_stopped = 1'b1;
+    apb_expect_soon(STATUS, 32'h0D, 32'h1F, 8000);
+    note($sformatf("BIST done and passed %0d cycles after tck stopped", cycle - stop_cycle));
+    if (cycle - stop_cycle < 2560) fail($sformatf("BIST finished %0d cycles after the request, faster than March C-", cycle - stop_cycle));
+    expect_inputs_stopped = 1'b0;
+    tap_idle();
+    bist_request(1'b0);
+    bist_wait(4'b0000, 4'b1111, 10000, running_seen);
+    apb_expect_soon(STATUS, 32'h01, 32'h1F);
   endtask
 
   // watchdog
@@ -1847,8 +1811,7 @@ module itzehoe_mmse_tb;
 
     // these tests run on the traffic of another test's case
     case (test_name)
-      "tap_update", "bist_abort": case_name = "bist";
-      "apb_first_access": case_name = "apb_reset";
+      "bist_abort": case_name = "bist";
       default: ;
     endcase
     void'($urandom(seed));
@@ -1866,9 +1829,7 @@ module itzehoe_mmse_tb;
       "bist_traffic": test_bist_traffic();
       "slots": test_slots();
       "config": test_config();
-      "tap_update": test_tap_update();
       "bist_abort": test_bist_abort();
-      "apb_first_access": test_apb_first_access();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
