@@ -25,7 +25,7 @@ The floorplan script computes the outline from the netlist's areas in this way, 
    * - cell area after the scan swap, at the freeze (commit 408d893)
      - 15,465 um2
    * - cell area after the scan swap, at the floorplan stage now
-     - 15,432 um2
+     - 15,423 um2
    * - macro area (4 x 687.97, 3 x 1,375.94, 4 x 1,517.41)
      - 13,247 um2
    * - core area at 52%
@@ -484,6 +484,7 @@ With the reserve it read +0.1 ps, TNS 0 (run 11).
 That script holds the design to the outline, utilization, macro, channel and pin rules above, to scan flops throughout outside the TAP, and to signal routing up to M7.
 The stitch stage runs it again on ``stitched.odb`` with ``--stitched``, where it must find all 17 chains, and ``make floorplan-faults`` checks that this fails on the unstitched design.
 ``tests/cases/floorplan_faults.tcl`` plants a turned macro, two overlapping macros, a bus pin in the band and a stream pin on the wrong edge, and the check must name each.
+``make ci-place`` also runs the utilization check on the floorplan database, and ``make floorplan-faults`` requires it to refuse the outline of ``tests/cases/outline_faults.tcl`` at 50.5%, so CI fails on an outline outside 52% within 0.5 points.
 
 Scan chains
 -----------
