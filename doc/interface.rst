@@ -234,6 +234,7 @@ A packet cut off by a framing error keeps its complete elements and ends at the 
 A cut-off packet with no complete element is dropped and uses no estimate.
 The newest element of an open packet is applied only once the next element or ``TLAST`` has arrived, because until then it is not known to be complete or last.
 ``s_smp_tlast`` on a beat other than beat 3 is ignored.
+Beats after ``TLAST`` are discarded until the next packet start.
 
 Estimate stream
 ~~~~~~~~~~~~~~~
@@ -321,10 +322,12 @@ Detected beats leave in the same order.
 The upstream must therefore:
 
 * send estimates in resource-block order, at most one estimate per block and reference symbol;
+* send exactly one sample packet for each estimate, because an estimate without samples shifts the pairing of its slot by one;
 * send samples block-major: all elements that use one matrix as one packet, with at most 64 slots open (named by an estimate and not yet released);
 * name a slot in a new estimate only after the last sample of the slot's previous packet has been sent;
 * send sample packets in the order of their estimates, because back-substitution writes matrices in that order and an estimate that waits for its slot holds up every later one;
-* send each block's estimate again before its samples after a core reset or a BIST run.
+* send each block's estimate again before its samples after a core reset or a BIST run;
+* send again, whole, any estimate or packet that a framing error dropped, before any later estimate or packet of its slot, since otherwise the pairing of that slot is lost until the next core reset or BIST run.
 
 A stream that opens more than 64 slots, such as samples in symbol order, stalls: the ring of 256 elements or the packet queue of 64 entries fills, ``s_smp_tready`` stays 0, and nothing is lost or repeated.
 It resumes as soon as matrices for the waiting packets are written.
@@ -379,6 +382,7 @@ Resets
 
 Each domain has its own reset, and a reset of one domain leaves the others running.
 ``rst_n`` and ``presetn`` must be held low across at least two rising edges of their running clock, ``trst_n`` for at least 10 ns.
+``rst_n`` and ``presetn`` pass a two-flop synchronizer, so each acts at the second rising edge of its clock after its port falls and ends at the second after the port rises, counting the first edge after the change as one.
 
 .. list-table::
    :header-rows: 1
@@ -386,20 +390,23 @@ Each domain has its own reset, and a reset of one domain leaves the others runni
    * - Reset
      - Effect
    * - ``rst_n``
-     - After its two-flop synchronizer: chains, back-substitution, ingress and egress return to idle; every factor-valid bit and every slot is cleared; the ring and packet queue are emptied; ``s_smp_tready``, ``s_est_tready`` and ``m_det_tvalid`` are 0 while the reset lasts; a running BIST is aborted. The configuration is lost and requested again (below). The crossing bus runs on.
+     - After its two-flop synchronizer: chains, back-substitution, ingress and egress return to idle; every factor-valid bit and every slot is cleared; the ring and packet queue are emptied; a running BIST is aborted. A transfer can still take place at the second rising edge of ``clk`` after the port falls, where the reset acts. After that edge ``s_smp_tready``, ``s_est_tready`` and ``m_det_tvalid`` are 0 until the reset ends, so no beat is accepted or sent from the third edge on. The configuration is lost and requested again (below). The crossing bus runs on.
    * - ``presetn``
-     - After its two-flop synchronizer: all APB registers return to their reset values and the holding register is marked empty. The core keeps its configuration and goes on.
+     - After its two-flop synchronizer: all APB registers return to their reset values and the holding register is marked empty. ``STATUS`` and the counters read 0 until their next refresh. The core keeps its configuration and goes on.
    * - ``trst_n``
      - Asynchronous: the TAP goes to Test-Logic-Reset, the instruction becomes IDCODE, and the BIST request is 0. A BIST in progress stops, as when the request falls.
 
 After ``rst_n`` ends:
 
 * ``s_est_tready`` stays 0 until a configuration bundle has arrived and the synchronized BIST request is 0;
-* ``s_smp_tready`` stays 0 until the synchronized BIST request is 0;
+* ``s_smp_tready`` stays 0 until the synchronized BIST request is 0, and rises at most two ``clk`` cycles after the reset ends or, if later, after that request falls;
 * each ingress discards beats until a packet start: index 0 on the estimate stream, bit 8 of ``s_smp_tuser`` on the sample stream.
 
 A stream beat offered in the first cycle after the synchronized reset ends is not accepted if the above holds ``TREADY`` at 0.
 No beat is accepted while its logic is in reset.
+
+An APB transfer whose setup phase falls at the edge where ``presetn`` ends, so that its access phase is the first edge out of reset, is carried out in full, with its write or ``COMMIT``, its read data and its ``pslverr``.
+A write or ``COMMIT`` whose access phase falls in the reset has no effect.
 
 Configuration
 -------------
@@ -420,6 +427,7 @@ APB registers
 ``pready`` is always 1.
 An access to an address not listed completes with ``pslverr`` = 1, writes nothing and reads 0.
 Writes to read-only registers are ignored without error.
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +477,7 @@ Writes to read-only registers are ignored without error.
      - ``COMMIT``
      - RW
      - 0
-     - write: bit 0 = 1 commits. Read: bit 0 transfer pending, bit 1 holding register loaded
+     - write: bit 0 = 1 commits, and a write with bit 0 = 0 has no effect. Read: bit 0 transfer pending, bit 1 holding register loaded
    * - 0x020
      - ``STATUS``
      - RO
@@ -484,7 +492,7 @@ Writes to read-only registers are ignored without error.
      - ``ESTIMATE_COUNT``
      - RO
      - 0
-     - bits 15:0, estimates accepted, wrapping
+     - bits 15:0, whole estimates accepted, wrapping (a dropped estimate is not counted)
    * - 0x02C
      - ``ELEMENT_COUNT``
      - RO
@@ -492,13 +500,17 @@ Writes to read-only registers are ignored without error.
      - bits 15:0, elements detected, wrapping
 
 ``STATUS`` and the counters are core values, returned to ``pclk`` by a handshake and refreshed continuously.
-A read shows a value at most a few microseconds old.
+A read shows a value at most 1 us old.
 A core reset sets them to 0, and a BIST run sets the three counters to 0.
 
 JTAG TAP and memory BIST
 ------------------------
 
-The TAP follows IEEE 1149.1 with a four-bit instruction register, whose capture value is 0b0001.
+The block has no boundary-scan register, so the TAP lacks EXTEST, SAMPLE and PRELOAD, which IEEE 1149.1 makes mandatory, and does not comply with the standard as a whole.
+The parts that it has follow the standard: the TAP controller, the four-bit instruction register with capture value 0b0001, ``IDCODE``, ``BYPASS``, and the edges of capture and update.
+Capture and shift take place on the rising edge of ``tck``.
+The instruction is latched on the falling edge of ``tck`` in Update-IR and becomes ``IDCODE`` in Test-Logic-Reset.
+The BIST request is latched on the falling edge of ``tck`` in Update-DR, so a request takes effect with ``tck`` stopped low in Update-DR, and it returns to 0 in Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +523,7 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register, whose capture 
      - 32 bits, 0x0000_1001 (version 0, part 0x0001, manufacturer field 0 until assigned)
    * - ``BIST_CTRL``
      - 0b1000
-     - 1 bit, the BIST request level, set at Update-DR
+     - 1 bit, the BIST request level, which Capture-DR captures as it stands and Update-DR sets
    * - ``BIST_STATUS``
      - 0b1001
      - 4 bits, captured at Capture-DR: bit 0 running, bit 1 done, bit 2 passed, bit 3 aborted
@@ -521,11 +533,18 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register, whose capture 
 
 Setting the request to 1 starts one March C- run over all eleven memories at once.
 Before the run takes the memories, both input streams are stopped (``TREADY`` 0) and a detected beat that is already valid is held until accepted.
+Beats accepted between the request and the stop of the streams, about four ``clk`` cycles, are cleared by the run.
 The block then clears as a core reset does, except that the configuration is kept.
 The packet that this interrupts is not terminated.
 The run takes about 2,600 ``clk`` cycles.
+Running is 1 from the request until done.
 Done, passed and aborted hold until the request returns to 0, which clears them and returns the streams to operation, with every factor-valid bit and slot cleared.
-A core reset during the run aborts it. Aborted is then reported, and no further run starts until the request has been 0.
+
+A request that falls before the memories are taken stops the run and clears nothing, and traffic goes on.
+A request that falls after the memories are taken and before done stops the run with nothing reported, and the streams return to operation with every factor-valid bit and slot cleared.
+A core reset while the request is 1 aborts the run, as does a request that rises during a core reset.
+An aborted run reports running 0 and aborted 1, then done 1 one ``clk`` cycle later, and these hold until the request falls.
+No further run starts until the request has been 0.
 
 Simultaneous requests
 ---------------------

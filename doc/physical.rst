@@ -387,6 +387,8 @@ Constraints
 
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` are in ps and fF.
 Both derate every cell and net by 5% early and late, and the macros' own delays by 10%, because the kit has a typical view of them only.
+That view is a placeholder, and the flow reads it into both corners.
+Every timing figure of a path that starts or ends at a macro, and every figure of the macro clocks, is therefore an estimate until a characterized view replaces it.
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock.
 
 .. list-table::
@@ -583,9 +585,14 @@ In run 08 the loop ended after seven rounds with 1,476 of these buffers, and the
 The eleven macros' clock pins are taken off ``clk`` while the tree is built, so the builder makes no macro tree of its own, which would clock the macros apart from the registers that feed them.
 After the build each macro gets its own ``BUFx12_ASAP7_75t_L`` beside its clock pin, in the channel that its pins face.
 The pin alone loads its net with 25 fF, and three macros hung on one leaf net had arrived up to 100 ps after the leaf's registers, behind 60 um of wire.
-The buffer's input is joined to the net of the register tree whose driver's arrival, plus the buffer's own delay, comes nearest to the mean latency of the registers that launch into the macro, among the nets within 60 um.
+The macro's clock is aimed 80 ps ahead of the mean arrival at SS of the registers that launch into it, and the tree target allows 20 ps either way (Tree targets).
+The buffer's input is joined to the net of the register tree whose driver's arrival, plus the buffer's own delay, comes nearest to that aim, among the nets within 60 um.
 The choice is refined three times, since the buffer's delay follows its wire, and each macro keeps the net that came nearest.
-The macros' clock pins then arrive within 20 ps of their launching registers at SS.
+
+The advance is derived from the macros' typical placeholder view.
+A macro input needs 50 ps of hold in that view and a register's clock-to-output at FF is about 20 ps, so with the macros clocked with their launching registers the 1,766 macro inputs took about four hold buffers each (run 15).
+The view's clock-to-output of 218 ps keeps the macros' reads clear of hold with the clock 80 ps early.
+The advance must be derived again from a characterized view of the macros.
 
 Once the tree stands, the stage sets ``::clock_tree_built`` and reads ``func.sdc`` again, so that every port budget counts from the mean arrival of the registers' clock (``at_mean_arrival``).
 ``flow/cts_repair.tcl`` then repairs slew, capacitance and setup on placement estimates, with the macros' typical views read into both corners.
@@ -616,7 +623,7 @@ Arrivals are those of ``clk`` at the ``CLK`` pins of the scan flops, with propag
      - at most 60 ps
      - 107.7 ps (172.0 ps in all)
    * - each macro's clock ahead of the mean of its launching registers
-     - 80 ps, within 20
+     - 80 ps, within 20, an estimate on the macros' placeholder view
      - 34.7 to 113.4 ps
    * - setup skew of ``clk`` as the timer reports it
      - reported

@@ -408,9 +408,12 @@ Accuracy
 ~~~~~~~~
 
 The operating range is channel coefficients with ``|Re|, |Im| < 0.5``, ``2^-5 <= sigma < 1`` and ``0 <= lambda <= 0.9``.
-Above 0.9 the block still tracks, with the larger error that the accuracy document gives, because every rounding of a converged update repeats and the forgetting multiplies it by ``1 / (1 - lambda)``.
+The error of tracking grows with ``lambda``, because every rounding of a converged update repeats and the forgetting multiplies it by ``1 / (1 - lambda)``.
+Above 0.9 the block still tracks, with the larger error that the accuracy document gives.
 ``SIGMA`` and ``ALPHA_SIGMA`` must be below 2^17, since they enter signed factor entries.
-The model's error analysis compares these formats with a floating-point MMSE detector over that range and states the bounds that they meet.
+The model's error analysis compares these formats with a floating-point MMSE detector over that range.
+The accuracy document gives the worst error of each case over a stated number of random trials and a bound set outside it.
+These bounds are measured, not proven, and tracking at 0.9 has a looser bound than restart.
 
 Memories and word maps
 ----------------------
@@ -498,7 +501,7 @@ Each module is one file in ``rtl/``.
    * - ``mmse_cfg_cdc``
      - configuration bundle to ``clk`` and status bundle to ``pclk``, request and acknowledge through two-flop synchronizers
    * - ``mmse_tap``
-     - IEEE 1149.1 TAP on ``tck``, BIST request and status
+     - JTAG TAP on ``tck``, BIST request and status
    * - ``mmse_bist``
      - March C- over all memories, the stop and clear sequence
    * - ``mmse_sram_256x64``, ``mmse_sram_256x128``, ``mmse_sram_64x256``
@@ -675,13 +678,15 @@ A reset of ``presetn`` alone leaves the core running with its configuration, but
 Configuration and status cross as bundles that stay still from request to acknowledge, and no bit of a bundle passes a synchronizer.
 The BIST status bits cross one by one as levels.
 The BIST request synchronizer has no reset, so that a request which the TAP still holds after a core reset is seen as 1 at once and never as a new rising edge.
-The BIST engine starts a run only on a rising edge of the synchronized request, and after a core reset it reports aborted until the request falls.
+The BIST engine starts a run only on a rising edge of the synchronized request.
+After a core reset with the request at 1 it reports aborted, and done one ``clk`` cycle later, until the request falls.
 The engine sets passed and aborted at least one ``clk`` cycle before done, so that a capture which sees done also sees the result.
 
 Memory BIST and TAP
 -------------------
 
-The TAP (``mmse_tap``) follows IEEE 1149.1 and holds the BIST request level and the status capture.
+The TAP (``mmse_tap``) holds the BIST request level and the status capture.
+Its controller, instruction register, ``IDCODE``, ``BYPASS`` and its capture and update edges follow IEEE 1149.1, but the block has no boundary-scan register.
 Its instructions and registers are in the Interface document, section JTAG TAP and memory BIST.
 
 The BIST engine (``mmse_bist``) runs on ``clk``.

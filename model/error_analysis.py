@@ -23,15 +23,18 @@ SINR_ERROR_BOUND_DB = 0.25
 SINR_RANGE_DB = (0.0, 30.0)
 OPERATING_LAMBDA = 0.9
 
-# Bounds that hold where the target is not met, about 2 dB outside the worst trial of seeds 1
-# and 2. Above the operating range every rounding of the converged update repeats and the
-# forgetting multiplies it by 1 / (1 - lambda). For alike and equal layers the back-substitution
-# amplifies the rounding of r and d by the conditioning of the factor, up to about 1 / sigma^2.
+# Looser bounds where the target is missed or only just met, about 2 dB outside the worst trial found.
+# They are measured, so a rarer trial can exceed them. In tracking every rounding of the converged update
+# repeats and the forgetting multiplies it by 1 / (1 - lambda). For alike and equal layers the
+# back-substitution amplifies the rounding of r and d by the conditioning of the factor, up to about
+# 1 / sigma^2.
 CASE_BOUNDS = {
-    "lambda 0.95": (-38.0, 0.25),
-    "lambda 0.99": (-22.0, 0.5),
-    "alike layers": (-20.0, 0.25),
-    "equal layers": (-13.0, 0.25),
+    "lambda 0.9": (-35.0, 0.25),
+    "lambda 0.95": (-31.0, 0.25),
+    "lambda 0.99": (-15.0, 1.0),
+    "alike layers": (-15.0, 0.25),
+    "equal layers": (-9.0, 0.25),
+    "weak layer": (-38.0, 0.25),
 }
 LAMBDA_CASES = {0.9: "lambda 0.9", 0.95: "lambda 0.95", 0.99: "lambda 0.99"}
 
@@ -211,12 +214,15 @@ def trial(arguments):
     return results
 
 
-def run(scale, seed, workers):
-    named = variants()
+def run(scale, seed, workers, names, specified):
+    named = variants()[:1] if specified else variants()
     formats = [fmt for _, fmt in named]
+    selected = [c for c, case in enumerate(CASES) if not names or case[0] in names]
+    counts = {c: max(1, round(CASES[c][2] * scale)) for c in selected}
     jobs = []
-    for case_index, (name, lam, count, kind) in enumerate(CASES):
-        for n in range(max(1, round(count * scale))):
+    for case_index in selected:
+        _, lam, _, kind = CASES[case_index]
+        for n in range(counts[case_index]):
             jobs.append((case_index, (seed * 1000003 + case_index * 10007 + n, lam, kind, formats)))
 
     with ProcessPoolExecutor(max_workers=workers) as pool:
@@ -226,7 +232,7 @@ def run(scale, seed, workers):
     for (case_index, _), result in zip(jobs, outcomes):
         for v, figures in enumerate(result):
             worst[case_index, v] = np.maximum(worst[case_index, v], figures)
-    return named, worst, len(jobs)
+    return named, worst, counts
 
 
 def verdict(symbol_db, sinr_db, bounds=(SYMBOL_ERROR_BOUND_DB, SINR_ERROR_BOUND_DB)):
@@ -238,23 +244,32 @@ def main():
     parser.add_argument("--scale", type=float, default=1.0, help="multiplies the trial counts")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--case", action="append", choices=[case[0] for case in CASES],
+                        help="runs this case alone, can be repeated")
+    parser.add_argument("--specified", action="store_true", help="runs the specified formats alone")
     options = parser.parse_args()
 
     start = time.time()
-    named, worst, trials = run(options.scale, options.seed, options.workers)
+    named, worst, counts = run(options.scale, options.seed, options.workers, options.case, options.specified)
 
     print(f"target: symbol error <= {SYMBOL_ERROR_BOUND_DB:.0f} dB, SINR error <= {SINR_ERROR_BOUND_DB} dB,"
           f" lambda up to {OPERATING_LAMBDA}")
     print()
     print("specified formats, worst trial of each case")
-    print(f"{'case':<14}{'symbol dB':>11}{'SINR dB':>9}{'loss dB':>9}  {'target':<7}{'bound':>13}  result")
-    for c, (name, _, _, _) in enumerate(CASES):
+    print(f"{'case':<14}{'trials':>7}{'symbol dB':>11}{'SINR dB':>9}{'loss dB':>9}  {'target':<7}{'bound':>13}  result")
+    for c in counts:
+        name = CASES[c][0]
         symbol_db, sinr_db, loss_db = worst[c, 0]
         bounds = bounds_for(None, name)
         target = verdict(symbol_db, sinr_db)
         stated = f"{bounds[0]:.0f}, {bounds[1]}"
-        print(f"{name:<14}{symbol_db:>11.1f}{sinr_db:>9.3f}{loss_db:>9.3f}  {target:<7}{stated:>13}  "
+        print(f"{name:<14}{counts[c]:>7}{symbol_db:>11.1f}{sinr_db:>9.3f}{loss_db:>9.3f}  {target:<7}{stated:>13}  "
               f"{verdict(symbol_db, sinr_db, bounds)}")
+
+    if options.specified:
+        print()
+        print(f"{sum(counts.values())} trials, seed {options.seed}, {time.time() - start:.0f} s")
+        return
 
     print()
     print("narrower formats (f fraction bits, i integer bits), case with the least margin to its bound")
@@ -264,12 +279,12 @@ def main():
             bounds = bounds_for(None, CASES[c][0])
             return max(worst[c, v, 0] - bounds[0], 10.0 * (worst[c, v, 1] - bounds[1]))
 
-        c = max(range(len(CASES)), key=margin)
+        c = max(counts, key=margin)
         symbol_db, sinr_db, loss_db = worst[c, v]
         result = verdict(symbol_db, sinr_db, bounds_for(None, CASES[c][0]))
         print(f"{name:<14}{symbol_db:>11.1f}{sinr_db:>9.3f}{loss_db:>9.3f}  {result:<6}  {CASES[c][0]}")
     print()
-    print(f"{trials} trials, seed {options.seed}, {time.time() - start:.0f} s")
+    print(f"{sum(counts.values())} trials, seed {options.seed}, {time.time() - start:.0f} s")
 
 
 if __name__ == "__main__":

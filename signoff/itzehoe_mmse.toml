@@ -108,7 +108,7 @@ reason = "BIST request, a level from tck to clk set at Update-DR; the synchroniz
 scheme = "synchroniser"
 from = ["u_bist.running_reg", "u_bist.done_reg", "u_bist.passed_reg", "u_bist.aborted_reg"]
 to = ["u_tap.u_status_sync.stage1[*]_reg"]
-reason = "BIST running, done, passed and aborted, four levels from clk to tck, each through its own two flops; passed is set at least one clk cycle before done, so a capture that sees done also sees the result"
+reason = "BIST running, done, passed and aborted, four levels from clk to tck, each through its own two flops; passed and aborted are each set at least one clk cycle before done, so a capture that sees done also sees the result"
 
 [[crossing]]
 scheme = "qualified"

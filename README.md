@@ -23,15 +23,15 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | outline | 52% starting utilization, 1.6 : 1; die at most 57,500 um2 | 51.94%, aspect 1.600, die 57,316 um2 (sign-off's goal passes; own check `make check-utilization` passes) | run 17, diagnostic sign-off |
-| core clock | 983.04 MHz (1017.2 ps) | setup -18.1 ps at SS on 21 of 37,103 endpoints (TNS -0.166 ns), worst `u_bist/bist_clear_reg` to `u_cstore1/u_macro/wd_in[38]`, without the ECO; +3.7 ps in run 15's sign-off | runs 17, 15 |
-| hold | 0 | -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3 endpoints), without the ECO | run 17, diagnostic sign-off |
+| core clock | 983.04 MHz (1017.2 ps) | setup -18.1 ps at SS on 21 of 37,103 endpoints (TNS -0.166 ns), worst `u_bist/bist_clear_reg` to `u_cstore1/u_macro/wd_in[38]`, without the ECO; +3.7 ps in run 15's sign-off; estimates on the macros' typical placeholder view | runs 17, 15 |
+| hold | 0 | -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3 endpoints, from `u_fstore2/u_macro/rd_out[40]`), without the ECO; estimates on the macros' typical placeholder view | run 17, diagnostic sign-off |
 | hold buffers | hundreds, not thousands | 2,721 after the tree and 56 at the global route (run 17: 2,109 and 34; run 15: 7,686 and 347) | run 18 |
 | global-route overflow | 0 | 0; setup +0.16 ps and hold +3.04 ps at FF after the global route's repair | run 18 |
 | detailed route | no violation | 245 router violations after two passes over the die and five repair passes (35.3 GB on 14 threads), all in the factor store's channel (P9); run 17: 92, and its ECO stage reached 27 after six repair passes and was stopped | run 18 |
 | LVS and DRC | clean | LVS: 15 shorts, all in and beside the combining store's channel, from the route's violations; DRC: 2 M4 spacings (M4.S.1) on the deck's 124 windows; both passed in run 15 | run 17, diagnostic sign-off |
-| clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 515.0 ps; 107.7 ps (172.0 ps in all); 34.7 to 113.4 ps (`make clock-tree`) | run 17 |
+| clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 515.0 ps; 107.7 ps (172.0 ps in all); 34.7 to 113.4 ps (`make clock-tree`); estimates on the macros' typical placeholder view, from which the 80 ps is derived | run 17 |
 | clock slew at TT | at most 60 ps (sign-off) | 85.8 ps on 2 of 17,628 clock pins, worst `u_qr_engine/chain_factor[560]_reg` (run 15: 219.8 ps on 93) | run 17, diagnostic sign-off |
-| port skew of `clk` at SS | at most 50.9 ps (sign-off) | 93.7 ps at `u_qr_engine/chain_factor[327]_reg`, 1 of 1,333 port registers | run 17, diagnostic sign-off |
+| port skew of `clk` at SS | at most 50.9 ps (sign-off) | 93.7 ps at `u_qr_engine/chain_factor[327]_reg`, 1 of 1,333 port registers; an estimate on the macros' typical placeholder view | run 17, diagnostic sign-off |
 | data slew at SS | at most 320 ps (sign-off) | 95 pins over, worst `place13185/A` at 423.2 ps, without the ECO | run 17, diagnostic sign-off |
 | power at the workload | reported | 110.28 mW, 67.05 mW of it in the macros | run 17, diagnostic sign-off |
 | static IR at the workload's power | at most 2.4% a rail (sign-off) | VDD 1.38% (8.67 mV at `u_cstore0/u_macro`), VSS 1.40% (8.82 mV at `u_sbuf1/u_macro`) | run 17, diagnostic sign-off |
