@@ -44,24 +44,24 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | memory BIST on the final netlist | passes, stuck bit caught | passes alone and beside traffic, stuck bit reported (`make bist-netlist`) | run 17, diagnostic final netlist |
 | SLVT share | at most 25% of cells | 2,133 of 113,286 standard cells (1.9%) | run 17, own check |
 | synthesized cells | the size check's ceiling of 147,000 (1.5 times the locked 98,000) | 103,993; the requirements estimated 49,000, and the specification's size table is the plan | run 17, sign-off |
-| bench against the model | every run | every run passes, on the RTL and on both netlists | run 17, diagnostic sign-off |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (run 17's diagnostic sign-off: 27 of 30) | `signoff run --only bench,mutants` on the bench of commit ddb4247 |
-| coverage | 90% lines and branches | 98.6% lines, 96.9% branches | run 17, diagnostic sign-off |
+| bench against the model | every run | all twelve runs pass on the RTL (commit 0afcdfb); on both netlists in run 17, before the TAP, BIST and APB mends | commit 0afcdfb; run 17, diagnostic sign-off |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants,faults` at commit 0afcdfb |
+| coverage | 90% lines and branches | 98.5% lines, 96.8% branches | the same run at commit 0afcdfb |
 | crossings, structure, equivalence, RTL match, gate-level simulation, SDC, grid, power, macros, placement, parasitics, corners | every check | pass | run 17, diagnostic sign-off |
 | hand-off views | built and read back | all eight built, `make views-check` passes, and each of its six planted faults fails it | run 17, diagnostic views |
 
 ## Status
 
-The RTL is frozen at commit 408d893 (Specification, RTL freeze), and the outline follows from it: the floorplan stage computes the core from the netlist's cell and macro areas at 52% and 1.6 : 1, rounded only to rows and the placement grid, and stops if the cells differ from the freeze's by more than 1%.
+The RTL is frozen at commit 408d893 (Specification, RTL freeze), with the TAP, BIST and APB mends of commit 0cc80f9, each of which a bench run fails without, and the outline follows from it: the floorplan stage computes the core from the netlist's cell and macro areas at 52% and 1.6 : 1, rounded only to rows and the placement grid, and stops if the cells differ from the freeze's by more than 1%.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 - the specification, the interface and the bit-exact arithmetic, with the reference model and its error analysis (`doc/accuracy.rst`);
 - the full RTL at full size, each unit with a unit bench against the model, and its freeze;
-- the self-checking top-level bench, whose eleven runs pass on the RTL and, in sign-off's gate-level simulation, on the synthesized and the routed netlist;
+- the self-checking top-level bench, whose twelve runs pass on the RTL of commit 0cc80f9 (`signoff run --only lock,design,bench,coverage,mutants,faults` at commit 0afcdfb); sign-off's gate-level runs on the synthesized and routed netlists last passed on run 17's netlists, before those mends;
 - the power-virus workload, measured by the bench over sign-off's power window (all four chains, full-scale alternating samples in both lanes, every macro read and written, every crossing-bus bit toggling each cycle), with five planted misses caught (`make virus-faults`);
 - memory BIST on the final netlist (`make bist-netlist`, run by `make signoff`), passing on clean arrays and reporting the planted stuck bit, on a netlist written from run 17's routed database;
-- mutants (28 of 30 and 20 of 20 with the bench of commit ddb4247, in `signoff run --only bench,mutants`; 27 of 30 in run 17's diagnostic sign-off) and coverage (98.6% of lines, 96.9% of branches) above their bars, both BIST faults caught, and coverage in CI;
+- mutants (28 of 30 and 20 of 20) and coverage (98.5% of lines, 96.8% of branches) above their bars, both BIST faults caught, in the same run at commit 0afcdfb, and coverage in CI;
 - the constraints of both modes, held by `signoff --early` to the specification's limits;
 - synthesis that keeps every register's RTL name, so that signoff's `rtl` check passes, as do `equiv`, `structure` and `crossings`;
 - scan stitching into 17 chains with port buffers and gated `scan_out`, checked on the stitched design;
@@ -88,7 +88,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
+It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check and the starting-utilization check (52% within 0.5 points, seen to refuse a planted outline at 50.5%), and `signoff run --early` on the placed database.
 CI's flow runs in `build/ci/` and places for wirelength alone (`flow/ci_global_place.tcl`), since its checks read no placement figure; the flow's own stages place for timing.
 CI passed at commit d1babcc in 627 s (10.5 minutes), within the aim of 20.
 `make virus-faults` (about 11 minutes) is not part of CI.
