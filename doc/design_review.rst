@@ -118,7 +118,7 @@ Bench runs are named by their plusargs.
    * - P4
      - The QR band is 5,942 um2 for 6,401 um2 of QR engine, so a region that held the rotator and boundary unit (4,602 um2) in it would start at 77.5%. The clock-tree limit of 2% at 1.25 times the power is VDD drop plus VSS rise, and in the model it fails over about a third of the free area, in the band, the back-substitution and the north-west corner.
      - serious
-     - The arithmetic is not fenced. Run 17 showed that the deepest drop lay in the east, not under the arithmetic, so M5 and M6 straps run at half pitch and M7 at twice its density over the whole core (Physical design, Power grid).
+     - The arithmetic is not fenced. Run 17 showed that the deepest drop lay in the east, not under the arithmetic, so M5 and M6 straps run at half pitch and M7 at twice its density over the whole core (Physical design, Power grid). In run 20 that grid made the route's first pass 19% longer in violations and 24% in time than run 18's grid on the same placement, so a grid that also routes is still open.
      - ``make check-clock-drop`` on sign-off's IR results; open, see ``signoff/pending``. On run 17's routed design the check fails at 2.65%, at a leaf buffer near the east edge, and the drop maps put the deepest drop of both rails over the apply lanes, the combining store and the sample buffers, while the rotator and the boundary unit were placed in the north-west and the south (Physical design, Static IR drop). A probe on run 17's placement read 10.7 mV at the worst buffer with the denser grid, against 15.3 mV
    * - P5
      - The crossing-bus stages' regions cover the west and east strips over the whole height, which would leave the estimate ingress 118% dense if the regions were exclusive.
@@ -143,5 +143,5 @@ Bench runs are named by their plusargs.
    * - P9
      - The QR engine's clock gates sit near the middle of the engine, which is the 14 um channel between the factor-store columns ``u_fstore1`` and ``u_fstore2``, and the tree builder puts each gated clock's root buffer beside its gate. In run 18 about 80 BUFx12 roots and 35 gates stood in two boxes of that channel, and all 245 violations left by the detailed route lay there.
      - serious
-     - The tree stage moves clock gates and tree buffers out of channels under 20 um right after the build. The legalizer puts about half back: 160 clock cells stayed in that channel at run 19's global route, against 326. Blocking the channels during legalization cleared them but congested the global route.
+     - The tree stage moves clock gates and tree buffers out of channels under 20 um right after the build. The legalizer puts about half back: 160 clock cells stayed in that channel at run 19's global route, against 326. Blocking the channels during legalization cleared them but congested the global route. On run 20's placement the moved cells gather at the channel's south mouth, where a first pass over the die left eight times the mean density of violations, so the fix is not complete.
      - the detailed route's violation report of each run

@@ -184,3 +184,12 @@ Runs
      - 0
      - not routed
      - 30,179 with the macros, at global route
+   * - 20 TAP, BIST and APB mends on the dense grid
+     - 0cc80f9
+     - detailed route, stopped in its third repair pass; a probe compared the grids on its placement
+     - -0.64 after placement, -8.37 at global route
+     - -0.032 at global route
+     - +2.44 at global route
+     - 0
+     - 35,471 router violations after the first pass over the die, 11,020 after the second, 3,099 and 2,563 after two repair passes; 29,767 after the first pass on run 18's grid (probe)
+     - 30,142 with the macros, at global route
