@@ -280,20 +280,24 @@ module tb_bist;
     expect_equal("after the reset: memories free", bist_active, 0);
     expect_equal("after the reset: streams stopped", stream_stop, 1);
     cycles(1);
-    expect_equal("after the reset: aborted", bist_status, 4'b1000);
+    expect_equal("after the reset: aborted first", bist_status, 4'b1000);
+    cycles(1);
+    expect_equal("after the reset: done a cycle after aborted", bist_status, 4'b1010);
     cycles(6000);
     expect_equal("no restart: memories free", bist_active, 0);
     expect_equal("no restart: streams stopped", stream_stop, 1);
-    expect_equal("no restart: aborted held", bist_status, 4'b1000);
+    expect_equal("no restart: aborted and done held", bist_status, 4'b1010);
     release_request();
     full_run("run after an abort", 1'b1);
 
-    // a core reset while done is held also reports aborted
+    // a core reset while done is held also reports aborted, then done again
     set_request(1'b1);
     wait_done(taken_cycle, done_cycle);
     core_reset(2);
-    cycles(2);
-    expect_equal("reset after done: aborted", bist_status, 4'b1000);
+    cycles(1);
+    expect_equal("reset after done: aborted first", bist_status, 4'b1000);
+    cycles(1);
+    expect_equal("reset after done: aborted and done", bist_status, 4'b1010);
     expect_equal("reset after done: streams stopped", stream_stop, 1);
     release_request();
 
@@ -302,7 +306,9 @@ module tb_bist;
     set_request(1'b1);
     core_reset(20);
     cycles(1);
-    expect_equal("request across reset: aborted", bist_status, 4'b1000);
+    expect_equal("request across reset: aborted first", bist_status, 4'b1000);
+    cycles(1);
+    expect_equal("request across reset: aborted and done", bist_status, 4'b1010);
     cycles(100);
     expect_equal("request across reset: memories free", bist_active, 0);
     release_request();
