@@ -27,56 +27,220 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # net of the tree may span much more than 50 um
 repair_clock_nets -max_wire_length 50
 
-# The QR engine's clock gates and the roots of their gated trees land near the engine's middle, in the
-# 14 um channel between two factor-store columns: in run 18, 80 BUFx12 roots and 35 gates there held
-# every violation that the detailed route left. Clock gates and tree buffers in a channel narrower than
-# 20 um between two macros move to just beyond the channel's open end. The legalizer puts about half of
-# them back (run 19); blocking the channels while it ran left the global route congested
+# The tree's upper levels stand at the centroids of their sinks, and the QR engine's gated trees share one
+# centroid: in run 18, 207 BUFx12 and 46 clock gates stood in the 14 um channel between two factor-store
+# columns and held every violation that its detailed route left. Moving them to just beyond the channel's
+# open end (runs 19 and 20) made one bin of 10 x 10 um hold 152 clock cells, and the first pass of run 20's
+# detailed route put eight times the die's mean density of violations there. So every clock cell leaves
+# the channels under 20 um between two macros, and no bin of 10 x 10 um keeps more than 24 clock cells,
+# against a mean of 7 over the bins that hold any. Each cell that goes moves to the nearest bin with room
+# off the macros and channels, weighing the wires from its driver and to its sinks, and moves from the root
+# down; where none within three bins has room, it joins the emptiest of those. A long move makes a late
+# branch that the balancing below matches across the whole tree: trials that chose bins by the distance
+# to the sinks alone, or moved parents and children apart, raised the tree's latency from 508 ps to 786
+# and 565 ps. The pass runs after the build, before the branches are
+# balanced, and again before legalization for the cells that the later steps add
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 set channels {}
 foreach left $macros {
   foreach right $macros {
-    set gap [expr {[$right xMin] - [$left xMax]}]
-    set low [expr {max([$left yMin], [$right yMin])}]
-    set high [expr {min([$left yMax], [$right yMax])}]
+    set gap [expr {[lindex $right 0] - [lindex $left 2]}]
+    set low [expr {max([lindex $left 1], [lindex $right 1])}]
+    set high [expr {min([lindex $left 3], [lindex $right 3])}]
     if {$gap > 0 && $gap < 20 * $dbu && $high > $low} {
-      lappend channels [list [$left xMax] $low [$right xMin] $high]
+      lappend channels [list [lindex $left 2] $low [lindex $right 0] $high]
     }
   }
 }
-set moved_out 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set clock_cell [string match ICG* $master]
+
+proc inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the macros' own clock buffers stand beside their pins, below
+proc is_clock_cell {inst} {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] || [string match clkbuf_macro_* [$inst getName]]} {
+    return 0
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_cell 1
+      return 1
     }
   }
-  if {!$clock_cell || [[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      if {$y0 - $dbu > [$core yMin]} {
-        set target [expr {$y0 - 2 * $dbu}]
-      } else {
-        set target [expr {$y1 + $dbu}]
-      }
-      $inst setLocation $x $target
-      incr moved_out
-      break
-    }
-  }
+  return 0
 }
-puts "cts: [llength $channels] macro channels under 20 um, $moved_out clock cells moved out of them"
+
+proc sink_centroid {inst} {
+  set sx 0.0
+  set sy 0.0
+  set n 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [$sink getAvgXY] found x y
+      if {!$found} {
+        lassign [[$sink getInst] getLocation] x y
+      }
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
+    }
+  }
+  if {$n == 0} {
+    return [$inst getLocation]
+  }
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# the cell that drives a clock cell's clock input, or NULL
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        return [$source getInst]
+      }
+    }
+  }
+  return NULL
+}
+
+proc clock_depth {inst} {
+  set depth 0
+  set driver [clock_driver $inst]
+  while {$driver ne "NULL" && $depth < 100} {
+    incr depth
+    set driver [clock_driver $driver]
+  }
+  return $depth
+}
+
+proc spread_clock_cells {capacity} {
+  global bin_size core block dbu macros channels
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set columns [expr {int(ceil(double([$core dx]) / $bin_size))}]
+  set rows [expr {int(ceil(double([$core dy]) / $bin_size))}]
+  set count [dict create]
+  set members [dict create]
+  set leaving {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_cell $inst]} continue
+    lassign [$inst getLocation] x y
+    if {[inside $x $y $channels]} {
+      lappend leaving [list [clock_depth $inst] [$inst getName] $inst]
+      continue
+    }
+    set key [list [expr {int(($x - $x0) / $bin_size)}] [expr {int(($y - $y0) / $bin_size)}]]
+    dict lappend members $key $inst
+    dict incr count $key
+  }
+  # a bin takes cells when its middle lies in the core and off every macro and channel
+  set open [dict create]
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      set x [expr {$x0 + ($i + 0.5) * $bin_size}]
+      set y [expr {$y0 + ($j + 0.5) * $bin_size}]
+      dict set open [list $i $j] [expr {$x < [$core xMax] && $y < [$core yMax] && ![inside $x $y $macros] && ![inside $x $y $channels]}]
+    }
+  }
+  # of a full bin's cells, those farthest from their sinks go
+  dict for {key cells} $members {
+    if {[llength $cells] <= $capacity} continue
+    set ranked {}
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      lassign [sink_centroid $inst] cx cy
+      lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] [$inst getName] $inst $cx $cy]
+    }
+    set ranked [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]]
+    foreach entry [lrange $ranked 0 end-$capacity] {
+      set inst [lindex $entry 2]
+      lappend leaving [list [clock_depth $inst] [$inst getName] $inst]
+      dict incr count $key -1
+    }
+  }
+  # from the root down, so that each cell's driver stands where it will stay; a cell goes where the
+  # wires from its driver and to its sinks are shortest, near where it stood
+  set moved 0
+  set far 0.0
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $leaving]] {
+    set inst [lindex $entry 2]
+    lassign [sink_centroid $inst] cx cy
+    lassign [$inst getLocation] ox oy
+    set driver [clock_driver $inst]
+    if {$driver ne "NULL"} {
+      lassign [$driver getLocation] dx dy
+    } else {
+      lassign [list $cx $cy] dx dy
+    }
+    set ci [expr {int(($ox - $x0) / $bin_size)}]
+    set cj [expr {int(($oy - $y0) / $bin_size)}]
+    set floor [expr {abs($dx - $cx) + abs($dy - $cy)}]
+    set best {}
+    set emptiest {}
+    set reach 3
+    for {set r 0} {$r <= $reach || ($best eq {} && $emptiest eq {})} {incr r} {
+      if {$r > max($columns, $rows)} break
+      for {set i [expr {$ci - $r}]} {$i <= $ci + $r} {incr i} {
+        for {set j [expr {$cj - $r}]} {$j <= $cj + $r} {incr j} {
+          if {max(abs($i - $ci), abs($j - $cj)) != $r} continue
+          if {![dict exists $open [list $i $j]] || ![dict get $open [list $i $j]]} continue
+          set held [expr {[dict exists $count [list $i $j]] ? [dict get $count [list $i $j]] : 0}]
+          set bx [expr {$x0 + ($i + 0.5) * $bin_size}]
+          set by [expr {$y0 + ($j + 0.5) * $bin_size}]
+          set d [expr {abs($bx - $dx) + abs($by - $dy) + abs($bx - $cx) + abs($by - $cy) + 0.5 * (abs($bx - $ox) + abs($by - $oy))}]
+          if {$held < $capacity && ($best eq {} || $d < [lindex $best 0])} {
+            set best [list $d $i $j $held]
+          }
+          if {$emptiest eq {} || $held < [lindex $emptiest 3] || ($held == [lindex $emptiest 3] && $d < [lindex $emptiest 0])} {
+            set emptiest [list $d $i $j $held]
+          }
+        }
+      }
+      # every bin of a ring further out costs at least half of (r + 0.5) bins more than standing still
+      if {$best ne {} && [lindex $best 0] <= $floor + 0.5 * ($r + 0.5) * $bin_size} break
+    }
+    if {$best eq {}} {
+      set best $emptiest
+    }
+    if {$best eq {}} {
+      error "cts: no bin for [$inst getName]"
+    }
+    lassign $best d i j held
+    # cells that share a bin stand on a grid of 2 x 2 um about its middle
+    set x [expr {round($x0 + ($i + 0.5) * $bin_size + (2.0 * ($held % 4) - 3.0) * $dbu)}]
+    set y [expr {round($y0 + ($j + 0.5) * $bin_size + (2.0 * ($held / 4 % 4) - 3.0) * $dbu)}]
+    set far [expr {max($far, double(abs($x - $ox) + abs($y - $oy)) / $dbu)}]
+    $inst setLocation $x $y
+    dict set count [list $i $j] [expr {$held + 1}]
+    incr moved
+  }
+  return [list $moved $far]
+}
+
+set bin_size [expr {10 * $dbu}]
+set clock_bin_capacity 24
+lassign [spread_clock_cells $clock_bin_capacity] moved far
+puts "cts: [llength $channels] macro channels under 20 um; $moved clock cells moved out of channels and full bins, the farthest [format %.1f $far] um"
 write_db $out/tree.odb
 
 # the builder balances gated branches against free ones only coarsely: the core registers arrived from
@@ -266,6 +430,8 @@ foreach {pin buffer root target count} $macro_buffers {
     [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target $count]
 }
 
+lassign [spread_clock_cells $clock_bin_capacity] moved far
+puts "cts: $moved clock cells moved out of full bins before legalization, the farthest [format %.1f $far] um"
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
