@@ -143,5 +143,5 @@ Bench runs are named by their plusargs.
    * - P9
      - The QR engine's clock gates sit near the middle of the engine, which is the 14 um channel between the factor-store columns ``u_fstore1`` and ``u_fstore2``, and the tree builder puts each gated clock's root buffer beside its gate. In run 18 about 80 BUFx12 roots and 35 gates stood in two boxes of that channel, and all 245 violations left by the detailed route lay there.
      - serious
-     - The tree stage moves clock gates and tree buffers out of channels under 20 um right after the build. The legalizer puts about half back: 160 clock cells stayed in that channel at run 19's global route, against 326. Blocking the channels during legalization cleared them but congested the global route. On run 20's placement the moved cells gather at the channel's south mouth, where a first pass over the die left eight times the mean density of violations, so the fix is not complete.
+     - The tree stage moves every clock cell out of the channels under 20 um between two macros and out of any 10 x 10 um bin that holds more than 24, to the nearest bin with room, weighing the wires from its driver and to its sinks, from the root down. Runs 19 and 20 only moved the channels' cells to the open end, where they piled up (152 in one bin at run 20's tree, and eight times the mean density of violations in the first pass of its detailed route). At run 21's global route the channel held 45 clock cells (run 20: 150), the box at its south mouth 157 (278), and no bin more than 55 (106); the tree's setup skew rose to 296.1 ps (249.0). Whether the detailed route's violations still gather there is read from run 21's route report.
      - the detailed route's violation report of each run

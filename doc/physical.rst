@@ -570,11 +570,18 @@ The builder left some leaf buffers up to 30 um outside their registers' box, and
 Once registers that share a net with other clock cells have their own buffer (below), each leaf buffer that stands more than 5 um outside its registers' box moves to their median, and each leaf net whose registers span more than 40 um (half-perimeter) is halved along its longer side, with a copy of its buffer on the same input net driving the far half from that half's median (``spread_leaf_nets`` in ``flow/balance_tree.tcl``).
 On run 15's stitched design this moved 96 buffers and split 132 nets; on a global route of the result 11 register clock pins exceeded 60 ps at SS, at most 92 ps, against 154 and 200 ps on a global route of run 15's own tree (probes, ``runs/15-flow-to-sign-off.rst``).
 
-Clock gates and tree buffers are moved out of every channel under 20 um wide between two macros.
-The QR engine's clock gates are placed near the engine's middle, which is the channel between ``u_fstore1`` and ``u_fstore2``, and the builder puts the roots of the gated trees there too: in run 18 that 14 um channel held about 80 ``BUFx12`` roots and 35 gates in two clusters, and all 245 violations that the detailed route left (P9).
-Right after the build, each clock gate and each buffer or inverter on a clock net that stands in such a channel moves to just beyond the channel's open end.
-In run 19 this moved 300 cells, and after the stage's legalization and its later leaf and delay buffers the channel held 160 clock cells (13 gates, 112 ``BUFx12``) against run 18's 326 (46 and 207); the global route then had no overflow, with setup +0.02 ps and hold +5.29 ps after repair.
+Clock cells are kept out of the macro channels and out of piles.
+The QR engine's clock gates are placed near the engine's middle, which is the channel between ``u_fstore1`` and ``u_fstore2``, and the builder puts the roots of the gated trees there too, since each upper level stands at the centroid of its sinks: in run 18 that 14 um channel held about 80 ``BUFx12`` roots and 35 gates in two clusters, and all 245 violations that the detailed route left (P9).
+Moving each of them to just beyond the channel's open end (runs 19 and 20) left one bin of 10 x 10 um at the mouth with 152 clock cells, where the first pass of run 20's detailed route left eight times the die's mean density of violations.
 Legalizing the tree with the channels blocked and every other cell in them held left no clock cell there, but the tree grew longer (setup -182 ps before repair against -120) and the global route's repair loop ended with congestion, so that variant is not in the flow.
+
+Right after the build, every clock gate and every buffer or inverter on a clock net leaves the channels under 20 um between two macros, and each 10 x 10 um bin of the core keeps at most 24 clock cells, against a mean of 7 over the bins that hold any (those farthest from their sinks go).
+Each cell that goes moves to the nearest bin with room off the macros and channels, at the least wire from its driver and to its sinks plus half its move, from the root down so that each cell's driver already stands where it stays; where no bin within three has room, it joins the emptiest of them.
+The bound matters because a late branch is matched by the balancing below across the whole tree: a trial with 15 cells a bin that chose bins by the distance to the sinks alone moved cells up to 142 um and raised the balanced latency from 508 to 786 ps, and one that moved parents and children independently to 565 ps; the stage's rule gives 542.5 ps (run 21).
+The same pass runs again before the stage's legalization for the leaf and delay buffers that the later steps add.
+In run 21 the first pass moved 411 cells and the second 611, up to 95 um, since the second also empties the channels of the leaf buffers that ``spread_leaf_nets`` put beside their registers; at the stage's end the latest register arrived 146 ps after the balanced target, and the setup skew was 296.1 ps against run 20's 249.0.
+A variant whose second pass left the channels alone and moved cells within three bins only gave 261.0 ps of skew, but setup -121.6 ps after the repair that follows the tree, against -25.2 ps, so it is not in the flow.
+At run 21's global route the channel between ``u_fstore1`` and ``u_fstore2`` held 45 clock cells (run 20: 150), the box at its south mouth 157 (run 20: 278), and no 10 x 10 um bin more than 55 (run 20: 106).
 
 The builder balances the gated branches against the free ones only coarsely, and the core registers arrived from 446 to 572 ps at SS (first to 99th percentile).
 The stage therefore balances the tree itself.
