@@ -193,3 +193,12 @@ Runs
      - 0
      - 35,471 router violations after the first pass over the die, 11,020 after the second, 3,099 and 2,563 after two repair passes; 29,767 after the first pass on run 18's grid (probe)
      - 30,142 with the macros, at global route
+   * - 21 clock cells spread out of channels and piles
+     - 4be606f, on run 20's placement
+     - detailed route; ECO stage started
+     - -19.32 at global route, -44.44 after the detailed route (flow's extraction)
+     - -0.145 at global route, -0.283 after the detailed route
+     - -11.71 at global route, -16.92 after the detailed route
+     - 0
+     - 37,649 router violations after the first pass over the die, 10,646 after the second, 685 after five repair passes, 451 of them in one strip at the south mouth of the factor store's channel
+     - 30,217 with the macros, at global route

@@ -10,13 +10,14 @@ The level `itzehoe_mmse` is hardened flat in ASAP7 at 983.04 MHz, with eleven SR
 
 The block stands on the outline of the requirements: a core of 297.216 x 185.760 um at 51.9% starting utilization and 1.6 : 1, in a die of 301.536 x 190.080 um (57,316 um2), from commit 0dadc08.
 It is not signed off, and no design on this outline has yet been through its ECO stage and `make signoff`.
+Run 21 (`runs/21-clock-cells-spread.rst`) took run 20's placement through the clock-tree stage of commit 4be606f, which spreads clock cells out of the macro channels and out of piles, and on through the global route (no overflow; setup -19.32 ps and hold -11.71 ps at FF after repair) and the detailed route (commit 4be606f for the flow), which left 685 violations after five repair passes (run 20: 2,563 after two), 451 of them in one strip at the south mouth of the channel between `u_fstore1` and `u_fstore2`; its routed design reads setup -44.44 ps and hold -16.92 ps at FF on the flow's extraction, before its ECO, whose stage was started on it.
 Run 20 (`runs/20-interface-mends-dense-grid.rst`) took the RTL and flow of commit 0cc80f9, with the TAP, BIST and APB mends, the denser grid and the clock cells moved out of the macro channels, from an empty build folder to the global route (no overflow; setup -8.37 ps and hold +2.44 ps at FF after repair). Its detailed route converged far more slowly than run 18's (2,563 violations after two repair passes, against 425) and was stopped in its third repair pass, so run 20 has no routed design.
 Run 18 (`runs/18-wide-channel-and-windows.rst`) took the flow of commit d1babcc, with the 27.6 um combining-store channel, from an empty build folder through the detailed route, which left 245 violations, all in two clusters of clock gates and tree roots in the factor store's channel (P9); its ECO stage was still in its repair passes (249 violations after four) when it was stopped, so run 18 has no sign-off.
 Run 17 (`runs/17-outline-at-52.rst`) took the same outline with the flow of commit 88062b1 through the detailed route; its ECO stage was stopped after six repair passes, at 27 violations.
 To read the grid, the tree and the electrical checks on the new outline, run 17's routed database then went through the finish, GDS and views steps as it stood, and `signoff run` judged it with every check in both modes (finish and views by the scripts of commit 24c46a4, `signoff run` at commit d09b499; the "diagnostic sign-off" below). It gave `SIGNOFF FAIL`: 23 checks passed, lvs, drc, goals (a stale pending row for the die area, which now passes) and record (`runs/signoff.csv` still holds run 15's figures) failed, and routing, slack, clocks and electrical were open on their pending rows.
 That design has none of the ECO's repairs, so its routing, timing and slew figures are those of the detailed route.
 The last full sign-off of a design with its ECO stage is run 15's, on the earlier outline (core 304.776 x 196.560 um, die 62,091 um2; `runs/15-flow-to-sign-off.rst`, `runs/signoff.csv`), which gave `SIGNOFF FAIL`.
-The flow at the head of this repository is run 20's. It differs from run 18's in its power grid (M5 and M6 at half pitch and M7 at twice its density over the whole core) and in its clock-tree stage, which moves clock gates and tree buffers out of the macro channels after the build (about half return in legalization).
+The flow at the head of this repository is run 21's. It differs from run 18's in its power grid (M5 and M6 at half pitch and M7 at twice its density over the whole core) and in its clock-tree stage, which moves clock cells out of the macro channels and out of any 10 x 10 um bin that holds more than 24.
 Each row names its run.
 The picture is run 17's routed design with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the factor store and the combining store stand at the north edge, the sample buffer at the south edge, and the crossing bus runs east to west over the macros on M6.
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
@@ -26,9 +27,9 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | outline | 52% starting utilization, 1.6 : 1; die at most 57,500 um2 | 51.94%, aspect 1.600, die 57,316 um2 (sign-off's goal passes; own check `make check-utilization` passes) | run 17, diagnostic sign-off |
 | core clock | 983.04 MHz (1017.2 ps) | setup -18.1 ps at SS on 21 of 37,103 endpoints (TNS -0.166 ns), worst `u_bist/bist_clear_reg` to `u_cstore1/u_macro/wd_in[38]`, without the ECO; +3.7 ps in run 15's sign-off; estimates on the macros' typical placeholder view | runs 17, 15 |
 | hold | 0 | -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3 endpoints, from `u_fstore2/u_macro/rd_out[40]`), without the ECO; estimates on the macros' typical placeholder view | run 17, diagnostic sign-off |
-| hold buffers | hundreds, not thousands | 2,117 after the tree and 85 at the global route (run 18: 2,721 and 56; run 17: 2,109 and 34; run 15: 7,686 and 347) | run 20 |
-| global-route overflow | 0 | 0; setup -8.37 ps and hold +2.44 ps at FF after the global route's repair (run 18: +0.16 and +3.04 ps) | run 20 |
-| detailed route | no violation | run 20: 2,563 router violations after two passes over the die and two repair passes, stopped in the third (36.6 GB on 14 threads); run 18: 245 after five repair passes, all in the factor store's channel (P9); run 17: 92, and its ECO stage reached 27 after six repair passes and was stopped | runs 20, 18 |
+| hold buffers | hundreds, not thousands | 2,485 after the tree and 48 at the global route (run 20: 2,117 and 85; run 18: 2,721 and 56; run 15: 7,686 and 347) | run 21 |
+| global-route overflow | 0 | 0; setup -19.32 ps and hold -11.71 ps at FF after the global route's repair (run 20: -8.37 and +2.44 ps; run 18: +0.16 and +3.04 ps) | run 21 |
+| detailed route | no violation | run 21: 685 router violations after two passes over the die and five repair passes (3.2 hours, 35.8 GB on 14 threads), 451 of them in one strip at the south mouth of the factor store's channel; run 20: 2,563 after two repair passes, stopped; run 18: 245 after five, all in the factor store's channel (P9); run 17: 92, and its ECO stage reached 27 after six repair passes and was stopped | runs 21, 20, 18 |
 | LVS and DRC | clean | LVS: 15 shorts, all in and beside the combining store's channel, from the route's violations; DRC: 2 M4 spacings (M4.S.1) on the deck's 124 windows; both passed in run 15 | run 17, diagnostic sign-off |
 | clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 515.0 ps; 107.7 ps (172.0 ps in all); 34.7 to 113.4 ps (`make clock-tree`); estimates on the macros' typical placeholder view, from which the 80 ps is derived | run 17 |
 | clock slew at TT | at most 60 ps (sign-off) | 85.8 ps on 2 of 17,628 clock pins, worst `u_qr_engine/chain_factor[560]_reg` (run 15: 219.8 ps on 93) | run 17, diagnostic sign-off |
@@ -72,9 +73,9 @@ Closed:
 - the sign-off configuration for the whole run and `make signoff`, with the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case.
 
 Open:
-- sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 18's ECO stage was still in its repair passes (249 violations after four) when it had to stop, and run 20 was stopped in its detailed route;
-- route: run 20's detailed route held 2,563 violations after two repair passes. A probe on its placement with run 18's grid had 29,767 violations after the first pass against run 20's 35,471 (run 18: 29,628), so the denser grid, whose M5 straps double the M2 to M5 via stacks, crowds and slows the route, and violations gather beside those stacks. The probe's first pass also held eight times the mean density at the mouth of the channel between `u_fstore1` and `u_fstore2`, where the clock-tree stage moves the channel's clock cells, so P9 has moved rather than gone. A grid that meets both the clock-tree drop and the route is not found yet (`runs/20-interface-mends-dense-grid.rst`);
-- the detailed router's memory: 36.6 GB at 14 threads in run 20 and 35.3 GB in run 18 with windows of 14 gcells over the die (run 17: 47.9 GB with windows of 7), and the ECO's route 35.4 GB, so two routes cannot run side by side;
+- sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 18's ECO stage was still in its repair passes (249 violations after four) when it had to stop, run 20 was stopped in its detailed route, and run 21's ECO stage was started on its routed design;
+- route: run 21's detailed route left 685 violations, 451 of them in a strip 6 um wide (x 146 to 152, y 86 to 106 um) at the south mouth of the channel between `u_fstore1` and `u_fstore2`, whose pins both macros face, where the QR engine's gated clock roots start and the rows are 55 to 88% full; the clock-tree stage's spreading removed run 20's pile of clock cells there (P9) but not the strip. A density limit on the rows at that channel's open end during placement, with clock cells kept out of that zone, is the next candidate, not yet tried. The denser grid still costs time and violations against run 18's (run 20's probe), and a probe of denser M6 and M7 over the kit's M5 pitch put the clock cells' drop about halfway between the two grids, above the limit (`runs/21-clock-cells-spread.rst`), so the grid stays;
+- the detailed router's memory: 35.8 GB at 14 threads in run 21, 36.6 GB in run 20 and 35.3 GB in run 18 with windows of 14 gcells over the die (run 17: 47.9 GB with windows of 7), and the ECO's route 35.4 GB, so two routes cannot run side by side;
 - timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS; run 18's routed design reads setup +2.91 ps and hold -18.9 ps at FF on the flow's own extraction, before its ECO;
 - clocks: port skew of `clk` 93.7 ps at SS against 50.9 at `u_qr_engine/chain_factor[327]_reg`, and two clock pins over 60 ps at TT (85.8 ps), against 93 pins in run 15 before the tree stage kept leaf buffers in their registers' box and split wide leaf nets; the register arrivals spread 107.7 ps (1st to 99th percentile) against the tree's target of 60, and about half of the tree's cells are dummy loads and balancing buffers;
 - clock-tree drop: 16.73 mV (2.65%) against 12.6 mV (2%) at 1.25 times the power in run 17, at the leaf buffer `clkbuf_leaf_146_clk_regs` near the east edge, where the drop maps put the deepest drop of both rails. The grid at the head has M5 and M6 straps at half pitch and M7 at twice its density over the whole core; a probe on run 17's placement with its sign-off power put the worst clock-tree buffer at 10.7 mV with it, against 15.3 mV with run 17's grid, and no routed design has it yet;
