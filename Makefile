@@ -51,7 +51,7 @@ $(BUILD)/io.odb: $(BUILD)/pdn.odb flow/io.tcl $(KIT)
 	$(call TIME,io) $(OPENROAD) -log $(BUILD)/logs/io.log flow/io.tcl > /dev/null
 
 GLOBAL_PLACE_TCL ?= flow/global_place.tcl
-$(BUILD)/global.odb: $(BUILD)/io.odb $(GLOBAL_PLACE_TCL) flow/global_place.tcl flow/constraints.tcl $(SDC_FUNC) $(KIT)
+$(BUILD)/global.odb: $(BUILD)/io.odb $(GLOBAL_PLACE_TCL) flow/global_place.tcl flow/channels.tcl flow/constraints.tcl $(SDC_FUNC) $(KIT)
 	$(call TIME,global) $(OPENROAD) -log $(BUILD)/logs/global.log $(GLOBAL_PLACE_TCL) > /dev/null
 
 $(BUILD)/placed.odb: $(BUILD)/global.odb flow/detail_place.tcl flow/constraints.tcl $(SDC_FUNC) $(KIT)

@@ -32,14 +32,15 @@ repair_clock_nets -max_wire_length 50
 # columns and held every violation that its detailed route left. Moving them to just beyond the channel's
 # open end (runs 19 and 20) made one bin of 10 x 10 um hold 152 clock cells, and the first pass of run 20's
 # detailed route put eight times the die's mean density of violations there. So every clock cell leaves
-# the channels under 20 um between two macros, and no bin of 10 x 10 um keeps more than 24 clock cells,
-# against a mean of 7 over the bins that hold any. Each cell that goes moves to the nearest bin with room
-# off the macros and channels, weighing the wires from its driver and to its sinks, and moves from the root
-# down; where none within three bins has room, it joins the emptiest of those. A long move makes a late
-# branch that the balancing below matches across the whole tree: trials that chose bins by the distance
-# to the sinks alone, or moved parents and children apart, raised the tree's latency from 508 ps to 786
-# and 565 ps. The pass runs after the build, before the branches are
-# balanced, and again before legalization for the cells that the later steps add
+# the channels under 20 um between two macros and the zones at their open ends, where run 21's route left
+# most of its violations, and no bin of 10 x 10 um keeps more than 24 clock cells, against a mean of 7
+# over the bins that hold any. Each cell that goes moves to the nearest bin with room off the macros,
+# channels and zones, weighing the wires from its driver and to its sinks, and moves from the root down;
+# where none within three bins has room, it joins the emptiest of those. A long move makes a late branch
+# that the balancing below matches across the whole tree: trials that chose bins by the distance to the
+# sinks alone, or moved parents and children apart, raised the tree's latency from 508 ps to 786 and
+# 565 ps. The pass runs after the build, before the branches are balanced, and again before legalization
+# for the cells that the later steps add
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set macros {}
@@ -49,17 +50,9 @@ foreach inst [$block getInsts] {
     lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set channels {}
-foreach left $macros {
-  foreach right $macros {
-    set gap [expr {[lindex $right 0] - [lindex $left 2]}]
-    set low [expr {max([lindex $left 1], [lindex $right 1])}]
-    set high [expr {min([lindex $left 3], [lindex $right 3])}]
-    if {$gap > 0 && $gap < 20 * $dbu && $high > $low} {
-      lappend channels [list [lindex $left 2] $low [lindex $right 0] $high]
-    }
-  }
-}
+# the channels and the zones at their open ends (flow/channels.tcl) both keep no clock cell
+source [file dirname [info script]]/channels.tcl
+set channels [concat [macro_channels $block] [channel_mouths $block]]
 
 proc inside {x y boxes} {
   foreach box $boxes {
@@ -240,7 +233,7 @@ proc spread_clock_cells {capacity} {
 set bin_size [expr {10 * $dbu}]
 set clock_bin_capacity 24
 lassign [spread_clock_cells $clock_bin_capacity] moved far
-puts "cts: [llength $channels] macro channels under 20 um; $moved clock cells moved out of channels and full bins, the farthest [format %.1f $far] um"
+puts "cts: [llength [macro_channels $block]] macro channels under 20 um, [llength [channel_mouths $block]] open ends; $moved clock cells moved out of channels and full bins, the farthest [format %.1f $far] um"
 write_db $out/tree.odb
 
 # the builder balances gated branches against free ones only coarsely: the core registers arrived from

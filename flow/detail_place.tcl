@@ -8,6 +8,14 @@ set_parasitics
 set_dont_use $dont_use
 free_scan_enable
 
+# the channel mouths' density limit holds only while global placement spreads the cells
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[odb::dbStringProperty_find $blockage mouth_limit] ne "NULL"} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # electrical repair, then setup repair against the slow corner
 estimate_parasitics -placement
 repair_design -max_utilization 70

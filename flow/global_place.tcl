@@ -75,6 +75,20 @@ foreach inst [$block getInsts] {
 }
 puts "reserved the rows in front of $reserved macros' pin edges"
 
+# the zones at the channels' open ends take cells to at most mouth_fill percent of their rows while the
+# cells are spread (flow/channels.tcl); the limit is lifted before legalization, which would read it as a
+# full blockage
+source [file dirname [info script]]/channels.tcl
+set mouth_fill 40.0
+set mouths 0
+foreach zone [channel_mouths $block] {
+  set limit [odb::dbBlockage_create $block {*}$zone]
+  $limit setMaxDensity $mouth_fill
+  odb::dbStringProperty_create $limit mouth_limit 1
+  incr mouths
+}
+puts "limited $mouths channel mouths to $mouth_fill% of their rows"
+
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_worst_slack -max
