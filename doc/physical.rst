@@ -482,6 +482,10 @@ Without the reserve that channel was full after placement, and legalization put 
 Setup after hold repair at global route then read -208.7 ps, TNS -2.17 ns, at that macro's write-data pins (run 10).
 With the reserve it read +0.1 ps, TNS 0 (run 11).
 
+The zones at the open ends of the channels under 20 um between two macros, 20 um deep and 4 um wider than the channel on each side (``flow/channels.tcl``), get a partial blockage that takes cells to at most 40% of their rows during global placement, marked with the property ``mouth_limit``; ``flow/detail_place.tcl`` removes it before its repairs and legalization, which would read it as a full blockage.
+The channel between ``u_fstore1`` and ``u_fstore2`` carries both macros' pins, and at its south mouth the QR engine's gated clock roots start: run 21's detailed route left 451 of its 685 violations in a strip 6 um wide there, in rows 55 to 88% full.
+Global placement keeps the zones below their limit, since it also spreads to its own target of 62%: on run 20's netlist the zone at that mouth held 20% cells after it, against 49% without the limit, and the placed design's setup read -0.31 ps against -0.64 (run 22).
+
 ``make ci-place`` runs the flow through global placement, reads ``shift.sdc`` on the placed design, and runs ``scripts/check_floorplan.py``.
 That script holds the design to the outline, utilization, macro, channel and pin rules above, to scan flops throughout outside the TAP, and to signal routing up to M7.
 The stitch stage runs it again on ``stitched.odb`` with ``--stitched``, where it must find all 17 chains, and ``make floorplan-faults`` checks that this fails on the unstitched design.
@@ -575,8 +579,8 @@ The QR engine's clock gates are placed near the engine's middle, which is the ch
 Moving each of them to just beyond the channel's open end (runs 19 and 20) left one bin of 10 x 10 um at the mouth with 152 clock cells, where the first pass of run 20's detailed route left eight times the die's mean density of violations.
 Legalizing the tree with the channels blocked and every other cell in them held left no clock cell there, but the tree grew longer (setup -182 ps before repair against -120) and the global route's repair loop ended with congestion, so that variant is not in the flow.
 
-Right after the build, every clock gate and every buffer or inverter on a clock net leaves the channels under 20 um between two macros, and each 10 x 10 um bin of the core keeps at most 24 clock cells, against a mean of 7 over the bins that hold any (those farthest from their sinks go).
-Each cell that goes moves to the nearest bin with room off the macros and channels, at the least wire from its driver and to its sinks plus half its move, from the root down so that each cell's driver already stands where it stays; where no bin within three has room, it joins the emptiest of them.
+Right after the build, every clock gate and every buffer or inverter on a clock net leaves the channels under 20 um between two macros and the zones at their open ends, and each 10 x 10 um bin of the core keeps at most 24 clock cells, against a mean of 7 over the bins that hold any (those farthest from their sinks go).
+Each cell that goes moves to the nearest bin with room off the macros, channels and zones, at the least wire from its driver and to its sinks plus half its move, from the root down so that each cell's driver already stands where it stays; where no bin within three has room, it joins the emptiest of them.
 The bound matters because a late branch is matched by the balancing below across the whole tree: a trial with 15 cells a bin that chose bins by the distance to the sinks alone moved cells up to 142 um and raised the balanced latency from 508 to 786 ps, and one that moved parents and children independently to 565 ps; the stage's rule gives 542.5 ps (run 21).
 The same pass runs again before the stage's legalization for the leaf and delay buffers that the later steps add.
 In run 21 the first pass moved 411 cells and the second 611, up to 95 um, since the second also empties the channels of the leaf buffers that ``spread_leaf_nets`` put beside their registers; at the stage's end the latest register arrived 146 ps after the balanced target, and the setup skew was 296.1 ps against run 20's 249.0.
