@@ -32,10 +32,9 @@ repair_clock_nets -max_wire_length 50
 # columns and held every violation that its detailed route left. Moving them to just beyond the channel's
 # open end (runs 19 and 20) made one bin of 10 x 10 um hold 152 clock cells, and the first pass of run 20's
 # detailed route put eight times the die's mean density of violations there. So every clock cell leaves
-# the channels under 20 um between two macros and the zones at their open ends, where run 21's route left
-# most of its violations, and no bin of 10 x 10 um keeps more than 24 clock cells, against a mean of 7
-# over the bins that hold any. Each cell that goes moves to the nearest bin with room off the macros,
-# channels and zones, weighing the wires from its driver and to its sinks, and moves from the root down;
+# the channels under 20 um between two macros, and no bin of 10 x 10 um keeps more than 24 clock cells,
+# against a mean of 7 over the bins that hold any. Each cell that goes moves to the nearest bin with room
+# off the macros and channels, weighing the wires from its driver and to its sinks, and moves from the root down;
 # where none within three bins has room, it joins the emptiest of those. A long move makes a late branch
 # that the balancing below matches across the whole tree: trials that chose bins by the distance to the
 # sinks alone, or moved parents and children apart, raised the tree's latency from 508 ps to 786 and
@@ -50,9 +49,12 @@ foreach inst [$block getInsts] {
     lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-# the channels and the zones at their open ends (flow/channels.tcl) both keep no clock cell
+# the channels keep no clock cell (flow/channels.tcl); the zones at their open ends, which placement
+# leaves about 20% full, keep theirs: emptying them too raised the balanced latency from 542.5 to 576.2 ps,
+# the tree's delay buffers from 967 to 1,561 and the latest register at the stage's end from 688.6 to
+# 791.3 ps (run 22's first tree)
 source [file dirname [info script]]/channels.tcl
-set channels [concat [macro_channels $block] [channel_mouths $block]]
+set channels [macro_channels $block]
 
 proc inside {x y boxes} {
   foreach box $boxes {
@@ -233,7 +235,7 @@ proc spread_clock_cells {capacity} {
 set bin_size [expr {10 * $dbu}]
 set clock_bin_capacity 24
 lassign [spread_clock_cells $clock_bin_capacity] moved far
-puts "cts: [llength [macro_channels $block]] macro channels under 20 um, [llength [channel_mouths $block]] open ends; $moved clock cells moved out of channels and full bins, the farthest [format %.1f $far] um"
+puts "cts: [llength $channels] macro channels under 20 um; $moved clock cells moved out of channels and full bins, the farthest [format %.1f $far] um"
 write_db $out/tree.odb
 
 # the builder balances gated branches against free ones only coarsely: the core registers arrived from
