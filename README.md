@@ -17,7 +17,7 @@ Run 17 (`runs/17-outline-at-52.rst`) took the same outline with the flow of comm
 To read the grid, the tree and the electrical checks on the new outline, run 17's routed database then went through the finish, GDS and views steps as it stood, and `signoff run` judged it with every check in both modes (finish and views by the scripts of commit 24c46a4, `signoff run` at commit d09b499; the "diagnostic sign-off" below). It gave `SIGNOFF FAIL`: 23 checks passed, lvs, drc, goals (a stale pending row for the die area, which now passes) and record (`runs/signoff.csv` still holds run 15's figures) failed, and routing, slack, clocks and electrical were open on their pending rows.
 That design has none of the ECO's repairs, so its routing, timing and slew figures are those of the detailed route.
 The last full sign-off of a design with its ECO stage is run 15's, on the earlier outline (core 304.776 x 196.560 um, die 62,091 um2; `runs/15-flow-to-sign-off.rst`, `runs/signoff.csv`), which gave `SIGNOFF FAIL`.
-The flow at the head of this repository, from commit e735be8, is that of run 22, which is under way from run 20's synthesis and floorplan. It differs from run 18's in its power grid (M5 and M6 at half pitch and M7 at twice its density over the whole core), in a density limit of 40% during global placement on the zones at the open ends of the macro channels, and in its clock-tree stage, which moves clock cells out of the macro channels, out of those zones and out of any 10 x 10 um bin that holds more than 24. Run 21 had all of this but the zones.
+The flow at the head of this repository, from commit e735be8, is that of run 22, which is under way from run 20's synthesis and floorplan. It differs from run 18's in its power grid (M5 and M6 at half pitch and M7 at twice its density over the whole core), in a density limit of 40% during global placement on the zones at the open ends of the macro channels, and in its clock-tree stage, which moves clock cells out of the macro channels and out of any 10 x 10 um bin that holds more than 24. Run 21 had all of this but the zones.
 Each row names its run.
 The picture is run 17's routed design with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels): the factor store and the combining store stand at the north edge, the sample buffer at the south edge, and the crossing bus runs east to west over the macros on M6.
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
@@ -74,7 +74,7 @@ Closed:
 
 Open:
 - sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 18's ECO stage was still in its repair passes (249 violations after four) when it had to stop, run 20 was stopped in its detailed route, and run 21's ECO stage was started on its routed design;
-- route: run 21's detailed route left 685 violations, 451 of them in a strip 6 um wide (x 146 to 152, y 86 to 106 um) at the south mouth of the channel between `u_fstore1` and `u_fstore2`, whose pins both macros face, where the QR engine's gated clock roots start and the rows are 55 to 88% full; the clock-tree stage's spreading removed run 20's pile of clock cells there (P9) but not the strip. The flow now limits the density of the rows at every channel's open end during placement and keeps clock cells out of those zones; run 22, which has them, has not reached its detailed route. The denser grid still costs time and violations against run 18's (run 20's probe), and a probe of denser M6 and M7 over the kit's M5 pitch put the clock cells' drop about halfway between the two grids, above the limit (`runs/21-clock-cells-spread.rst`), so the grid stays;
+- route: run 21's detailed route left 685 violations, 451 of them in a strip 6 um wide (x 146 to 152, y 86 to 106 um) at the south mouth of the channel between `u_fstore1` and `u_fstore2`, whose pins both macros face, where the QR engine's gated clock roots start and the rows are 55 to 88% full; the clock-tree stage's spreading removed run 20's pile of clock cells there (P9) but not the strip. The flow now limits the density of the rows at every channel's open end during placement; run 22, which has them, has not reached its detailed route. The denser grid still costs time and violations against run 18's (run 20's probe), and a probe of denser M6 and M7 over the kit's M5 pitch put the clock cells' drop about halfway between the two grids, above the limit (`runs/21-clock-cells-spread.rst`), so the grid stays;
 - the detailed router's memory: 35.8 GB at 14 threads in run 21, 36.6 GB in run 20 and 35.3 GB in run 18 with windows of 14 gcells over the die (run 17: 47.9 GB with windows of 7), and the ECO's route 35.4 GB, so two routes cannot run side by side;
 - timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS; run 18's routed design reads setup +2.91 ps and hold -18.9 ps at FF on the flow's own extraction, before its ECO;
 - clocks: port skew of `clk` 93.7 ps at SS against 50.9 at `u_qr_engine/chain_factor[327]_reg`, and two clock pins over 60 ps at TT (85.8 ps), against 93 pins in run 15 before the tree stage kept leaf buffers in their registers' box and split wide leaf nets; the register arrivals spread 107.7 ps (1st to 99th percentile) against the tree's target of 60, and about half of the tree's cells are dummy loads and balancing buffers;
