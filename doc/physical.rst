@@ -583,7 +583,7 @@ Right after the build, every clock gate and every buffer or inverter on a clock 
 Each cell that goes moves to the nearest bin with room off the macros and channels, at the least wire from its driver and to its sinks plus half its move, from the root down so that each cell's driver already stands where it stays; where no bin within three has room, it joins the emptiest of them.
 The bound matters because a late branch is matched by the balancing below across the whole tree: a trial with 15 cells a bin that chose bins by the distance to the sinks alone moved cells up to 142 um and raised the balanced latency from 508 to 786 ps, and one that moved parents and children independently to 565 ps; the stage's rule gives 542.5 ps (run 21).
 The same pass runs again before the stage's legalization for the leaf and delay buffers that the later steps add.
-The zones at the channels' open ends, which placement leaves about 20% full (Flow), keep their clock cells: a tree that emptied them too, on run 22's placement, balanced to 576.2 ps with 1,561 delay buffers, and its latest register arrived at 791.3 ps at the stage's end, against 542.5 ps, 967 and 688.6 ps in run 21.
+The zones at the channels' open ends, which placement leaves about 20% full (Flow), keep their clock cells: on run 22's placement a tree that emptied them too took 1,561 delay buffers against 1,330, and at the stage's end its setup skew was 311.8 ps against 287.2 and its latest register arrived at 791.3 ps against 576.8.
 In run 21 the first pass moved 411 cells and the second 611, up to 95 um, since the second also empties the channels of the leaf buffers that ``spread_leaf_nets`` put beside their registers; at the stage's end the latest register arrived 146 ps after the balanced target, and the setup skew was 296.1 ps against run 20's 249.0.
 A variant whose second pass left the channels alone and moved cells within three bins only gave 261.0 ps of skew, but setup -121.6 ps after the repair that follows the tree, against -25.2 ps, so it is not in the flow.
 At run 21's global route the channel between ``u_fstore1`` and ``u_fstore2`` held 45 clock cells (run 20: 150), the box at its south mouth 157 (run 20: 278), and no 10 x 10 um bin more than 55 (run 20: 106).

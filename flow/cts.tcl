@@ -50,9 +50,9 @@ foreach inst [$block getInsts] {
   }
 }
 # the channels keep no clock cell (flow/channels.tcl); the zones at their open ends, which placement
-# leaves about 20% full, keep theirs: emptying them too raised the balanced latency from 542.5 to 576.2 ps,
-# the tree's delay buffers from 967 to 1,561 and the latest register at the stage's end from 688.6 to
-# 791.3 ps (run 22's first tree)
+# leaves about 20% full, keep theirs: on run 22's placement, emptying them too raised the tree's delay
+# buffers from 1,330 to 1,561, its setup skew from 287.2 to 311.8 ps and the latest register at the
+# stage's end from 576.8 to 791.3 ps
 source [file dirname [info script]]/channels.tcl
 set channels [macro_channels $block]
 
