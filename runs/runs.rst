@@ -195,10 +195,19 @@ Runs
      - 30,142 with the macros, at global route
    * - 21 clock cells spread out of channels and piles
      - 4be606f, on run 20's placement
-     - detailed route; ECO stage started
+     - ECO stage: its route's pass over the die left 3,102 violations and its first repair pass 1,793; stopped
      - -19.32 at global route, -44.44 after the detailed route (flow's extraction)
      - -0.145 at global route, -0.283 after the detailed route
      - -11.71 at global route, -16.92 after the detailed route
      - 0
      - 37,649 router violations after the first pass over the die, 10,646 after the second, 685 after five repair passes, 451 of them in one strip at the south mouth of the factor store's channel
      - 30,217 with the macros, at global route
+   * - 22 density limit at the channels' open ends
+     - e735be8, tree 4aca466, on run 20's floorplan
+     - global route
+     - -0.31 after placement, -16.95 at global route
+     - -0.193 at global route
+     - -128.39 at global route, on one shift path
+     - 0
+     - not routed
+     - 30,283 with the macros, at global route
