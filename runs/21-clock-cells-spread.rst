@@ -129,4 +129,4 @@ ECO stage
 ---------
 
 The ECO plan (288 s, 5.3 GB) read the routed database at setup -44.44 ps and hold -16.92 ps at FF and found 34 buffers on 41 nets for slew, 11 resized cells and 77 hold buffers; on placement estimates of every net its edits left setup -25.62 ps and hold -8.04 ps, so even a clean ECO route would not meet timing.
-The ECO's route (245 nets to route again) ran on 14 threads beside run 22's stages, at a lower priority: its pass over the die left 3,102 violations (run 18's: 1,714) and its first repair pass 1,793, and it was stopped in its second repair pass at the end of the session, so run 21 has no ``eco.odb``.
+The ECO's route (245 nets to route again) ran on 14 threads beside run 22's stages, at a lower priority: its pass over the die left 3,102 violations (run 18's: 1,714) and its first repair pass 1,793, and it was stopped in its second repair pass, so run 21 has no ``eco.odb``.

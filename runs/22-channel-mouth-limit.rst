@@ -72,4 +72,4 @@ The comment of commit 4aca466 compared the first tree with run 21's, across the 
 
 At the global route the zone at the factor store's south mouth was 26% under cells (run 21, routed: 56%), and the box of x 140 to 150, y 85 to 105 um, where run 21's strip lay, held 325 cells over 25% of its area with 45 clock cells, against 662 cells over 55% with 52 in run 21's routed design.
 The one hold miss of -128 ps on a shift path into ``u_qr_engine/chain_factor[968]_reg`` is not explained yet; its clock arrivals were not read.
-The detailed route was not started in this record's session, and since commit e2250ea changes ``flow/cts.tcl`` the next ``make`` on this folder starts again from the tree.
+The detailed route has not been started, and since commit e2250ea changes ``flow/cts.tcl`` the next ``make`` on this folder starts again from the tree.
