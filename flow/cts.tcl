@@ -31,10 +31,14 @@ repair_clock_nets -max_wire_length 50
 # centroid: in run 18, 207 BUFx12 and 46 clock gates stood in the 14 um channel between two factor-store
 # columns and held every violation that its detailed route left. Moving them to just beyond the channel's
 # open end (runs 19 and 20) made one bin of 10 x 10 um hold 152 clock cells, and the first pass of run 20's
-# detailed route put eight times the die's mean density of violations there. So every clock cell leaves
-# the channels under 20 um between two macros, and no bin of 10 x 10 um keeps more than 24 clock cells,
-# against a mean of 7 over the bins that hold any. Each cell that goes moves to the nearest bin with room
-# off the macros and channels, weighing the wires from its driver and to its sinks, and moves from the root down;
+# detailed route put eight times the die's mean density of violations there. So every clock cell but the
+# leaf buffers leaves the channels under 20 um between two macros, a bin of 10 x 10 um in a channel keeps
+# at most 4 leaf buffers, and no other bin keeps more than 24 clock cells, against a mean of 7 over the
+# bins that hold any. The QR engine's registers stand in the factor store's channels: on run 22's
+# placement, sending their leaf buffers out too left 93 leaf buffers more than 40 um outside their
+# registers' box (at most 5 with the 4 kept), and one shift path 128 ps short of hold at the global route.
+# Each cell that goes moves to the nearest bin with room off the macros (and off the channels, but for
+# leaf buffers), weighing the wires from its driver and to its sinks, and moves from the root down;
 # where none within three bins has room, it joins the emptiest of those. A long move makes a late branch
 # that the balancing below matches across the whole tree: trials that chose bins by the distance to the
 # sinks alone, or moved parents and children apart, raised the tree's latency from 508 ps to 786 and
@@ -49,7 +53,7 @@ foreach inst [$block getInsts] {
     lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-# the channels keep no clock cell (flow/channels.tcl); the zones at their open ends, which placement
+# the channels keep leaf buffers only (flow/channels.tcl); the zones at their open ends, which placement
 # leaves about 20% full, keep theirs: on run 22's placement, emptying them too raised the tree's delay
 # buffers from 1,330 to 1,561, its setup skew from 287.2 to 311.8 ps and the latest register at the
 # stage's end from 576.8 to 791.3 ps
@@ -128,7 +132,23 @@ proc clock_depth {inst} {
   return $depth
 }
 
-proc spread_clock_cells {capacity} {
+# a buffer whose clock output drives registers or macros only
+proc is_leaf_cell {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal] && [is_clock_cell [$sink getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc spread_clock_cells {capacity channel_capacity} {
   global bin_size core block dbu macros channels
   set x0 [$core xMin]
   set y0 [$core yMin]
@@ -137,29 +157,45 @@ proc spread_clock_cells {capacity} {
   set count [dict create]
   set members [dict create]
   set leaving {}
+  # leaf buffers that stay in a channel are counted apart, against channel_capacity
+  set channel_count [dict create]
+  set channel_members [dict create]
   foreach inst [$block getInsts] {
     if {![is_clock_cell $inst]} continue
     lassign [$inst getLocation] x y
+    set key [list [expr {int(($x - $x0) / $bin_size)}] [expr {int(($y - $y0) / $bin_size)}]]
     if {[inside $x $y $channels]} {
-      lappend leaving [list [clock_depth $inst] [$inst getName] $inst]
+      if {$channel_capacity > 0 && [is_leaf_cell $inst]} {
+        dict lappend channel_members $key $inst
+        dict incr channel_count $key
+      } else {
+        lappend leaving [list [clock_depth $inst] [$inst getName] $inst]
+      }
       continue
     }
-    set key [list [expr {int(($x - $x0) / $bin_size)}] [expr {int(($y - $y0) / $bin_size)}]]
     dict lappend members $key $inst
     dict incr count $key
   }
-  # a bin takes cells when its middle lies in the core and off every macro and channel
+  # a bin takes cells when its middle lies in the core and off every macro; one in a channel takes
+  # leaf buffers only, channel_capacity of them
   set open [dict create]
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       set x [expr {$x0 + ($i + 0.5) * $bin_size}]
       set y [expr {$y0 + ($j + 0.5) * $bin_size}]
-      dict set open [list $i $j] [expr {$x < [$core xMax] && $y < [$core yMax] && ![inside $x $y $macros] && ![inside $x $y $channels]}]
+      if {$x >= [$core xMax] || $y >= [$core yMax] || [inside $x $y $macros]} {
+        dict set open [list $i $j] 0
+      } elseif {[inside $x $y $channels]} {
+        dict set open [list $i $j] channel
+      } else {
+        dict set open [list $i $j] 1
+      }
     }
   }
   # of a full bin's cells, those farthest from their sinks go
-  dict for {key cells} $members {
-    if {[llength $cells] <= $capacity} continue
+  foreach {group limit tally} [list $members $capacity count $channel_members $channel_capacity channel_count] {
+  dict for {key cells} $group {
+    if {[llength $cells] <= $limit} continue
     set ranked {}
     foreach inst $cells {
       lassign [$inst getLocation] x y
@@ -167,11 +203,12 @@ proc spread_clock_cells {capacity} {
       lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] [$inst getName] $inst $cx $cy]
     }
     set ranked [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]]
-    foreach entry [lrange $ranked 0 end-$capacity] {
+    foreach entry [lrange $ranked 0 end-$limit] {
       set inst [lindex $entry 2]
       lappend leaving [list [clock_depth $inst] [$inst getName] $inst]
-      dict incr count $key -1
+      dict incr $tally $key -1
     }
+  }
   }
   # from the root down, so that each cell's driver stands where it will stay; a cell goes where the
   # wires from its driver and to its sinks are shortest, near where it stood
@@ -179,6 +216,7 @@ proc spread_clock_cells {capacity} {
   set far 0.0
   foreach entry [lsort -integer -index 0 [lsort -index 1 $leaving]] {
     set inst [lindex $entry 2]
+    set leaf [is_leaf_cell $inst]
     lassign [sink_centroid $inst] cx cy
     lassign [$inst getLocation] ox oy
     set driver [clock_driver $inst]
@@ -198,16 +236,24 @@ proc spread_clock_cells {capacity} {
       for {set i [expr {$ci - $r}]} {$i <= $ci + $r} {incr i} {
         for {set j [expr {$cj - $r}]} {$j <= $cj + $r} {incr j} {
           if {max(abs($i - $ci), abs($j - $cj)) != $r} continue
-          if {![dict exists $open [list $i $j]] || ![dict get $open [list $i $j]]} continue
-          set held [expr {[dict exists $count [list $i $j]] ? [dict get $count [list $i $j]] : 0}]
+          if {![dict exists $open [list $i $j]]} continue
+          set kind [dict get $open [list $i $j]]
+          if {$kind eq "0" || ($kind eq "channel" && !($leaf && $channel_capacity > 0))} continue
+          if {$kind eq "channel"} {
+            set limit $channel_capacity
+            set held [expr {[dict exists $channel_count [list $i $j]] ? [dict get $channel_count [list $i $j]] : 0}]
+          } else {
+            set limit $capacity
+            set held [expr {[dict exists $count [list $i $j]] ? [dict get $count [list $i $j]] : 0}]
+          }
           set bx [expr {$x0 + ($i + 0.5) * $bin_size}]
           set by [expr {$y0 + ($j + 0.5) * $bin_size}]
           set d [expr {abs($bx - $dx) + abs($by - $dy) + abs($bx - $cx) + abs($by - $cy) + 0.5 * (abs($bx - $ox) + abs($by - $oy))}]
-          if {$held < $capacity && ($best eq {} || $d < [lindex $best 0])} {
-            set best [list $d $i $j $held]
+          if {$held < $limit && ($best eq {} || $d < [lindex $best 0])} {
+            set best [list $d $i $j $held $kind]
           }
           if {$emptiest eq {} || $held < [lindex $emptiest 3] || ($held == [lindex $emptiest 3] && $d < [lindex $emptiest 0])} {
-            set emptiest [list $d $i $j $held]
+            set emptiest [list $d $i $j $held $kind]
           }
         }
       }
@@ -220,13 +266,17 @@ proc spread_clock_cells {capacity} {
     if {$best eq {}} {
       error "cts: no bin for [$inst getName]"
     }
-    lassign $best d i j held
+    lassign $best d i j held kind
     # cells that share a bin stand on a grid of 2 x 2 um about its middle
     set x [expr {round($x0 + ($i + 0.5) * $bin_size + (2.0 * ($held % 4) - 3.0) * $dbu)}]
     set y [expr {round($y0 + ($j + 0.5) * $bin_size + (2.0 * ($held / 4 % 4) - 3.0) * $dbu)}]
     set far [expr {max($far, double(abs($x - $ox) + abs($y - $oy)) / $dbu)}]
     $inst setLocation $x $y
-    dict set count [list $i $j] [expr {$held + 1}]
+    if {$kind eq "channel"} {
+      dict set channel_count [list $i $j] [expr {$held + 1}]
+    } else {
+      dict set count [list $i $j] [expr {$held + 1}]
+    }
     incr moved
   }
   return [list $moved $far]
@@ -234,7 +284,8 @@ proc spread_clock_cells {capacity} {
 
 set bin_size [expr {10 * $dbu}]
 set clock_bin_capacity 24
-lassign [spread_clock_cells $clock_bin_capacity] moved far
+set channel_leaf_capacity 4
+lassign [spread_clock_cells $clock_bin_capacity $channel_leaf_capacity] moved far
 puts "cts: [llength $channels] macro channels under 20 um; $moved clock cells moved out of channels and full bins, the farthest [format %.1f $far] um"
 write_db $out/tree.odb
 
@@ -425,7 +476,7 @@ foreach {pin buffer root target count} $macro_buffers {
     [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target $count]
 }
 
-lassign [spread_clock_cells $clock_bin_capacity] moved far
+lassign [spread_clock_cells $clock_bin_capacity $channel_leaf_capacity] moved far
 puts "cts: $moved clock cells moved out of full bins before legalization, the farthest [format %.1f $far] um"
 detailed_placement
 
