@@ -143,5 +143,5 @@ Bench runs are named by their plusargs.
    * - P9
      - The QR engine's clock gates sit near the middle of the engine, which is the 14 um channel between the factor-store columns ``u_fstore1`` and ``u_fstore2``, and the tree builder puts each gated clock's root buffer beside its gate. In run 18 about 80 BUFx12 roots and 35 gates stood in two boxes of that channel, and all 245 violations left by the detailed route lay there.
      - serious
-     - The tree stage moves every clock cell out of the channels under 20 um between two macros and out of any 10 x 10 um bin that holds more than 24, to the nearest bin with room, weighing the wires from its driver and to its sinks, from the root down. Runs 19 and 20 only moved the channels' cells to the open end, where they piled up (152 in one bin at run 20's tree, and eight times the mean density of violations in the first pass of its detailed route). At run 21's global route the channel held 45 clock cells (run 20: 150), the box at its south mouth 157 (278), and no bin more than 55 (106); the tree's setup skew rose to 296.1 ps (249.0). Whether the detailed route's violations still gather there is read from run 21's route report.
+     - The tree stage moves every clock cell but the leaf buffers out of the channels under 20 um between two macros, keeps at most 4 leaf buffers in a 10 x 10 um bin of a channel and at most 24 clock cells in any other bin, and moves each cell that goes to the nearest bin with room, weighing the wires from its driver and to its sinks, from the root down. The leaf buffers stay because the QR engine's registers stand in the channels (run 23). Runs 19 and 20 only moved the channels' cells to the open end, where they piled up (152 in one bin at run 20's tree, and eight times the mean density of violations in the first pass of its detailed route). At run 21's global route the channel held 45 clock cells (run 20: 150), the box at its south mouth 157 (278), and no bin more than 55 (106); the tree's setup skew rose to 296.1 ps (249.0). Run 21's detailed route still left 451 of its 685 violations in a strip at the channel's south mouth, in rows 55 to 88% full; placement now limits the density there (``doc/physical.rst``, Flow), and run 23 is the first detailed route with that limit.
      - the detailed route's violation report of each run

@@ -579,8 +579,10 @@ The QR engine's clock gates are placed near the engine's middle, which is the ch
 Moving each of them to just beyond the channel's open end (runs 19 and 20) left one bin of 10 x 10 um at the mouth with 152 clock cells, where the first pass of run 20's detailed route left eight times the die's mean density of violations.
 Legalizing the tree with the channels blocked and every other cell in them held left no clock cell there, but the tree grew longer (setup -182 ps before repair against -120) and the global route's repair loop ended with congestion, so that variant is not in the flow.
 
-Right after the build, every clock gate and every buffer or inverter on a clock net leaves the channels under 20 um between two macros, and each 10 x 10 um bin of the core keeps at most 24 clock cells, against a mean of 7 over the bins that hold any (those farthest from their sinks go).
-Each cell that goes moves to the nearest bin with room off the macros and channels, at the least wire from its driver and to its sinks plus half its move, from the root down so that each cell's driver already stands where it stays; where no bin within three has room, it joins the emptiest of them.
+Right after the build, every clock gate and every buffer or inverter on a clock net leaves the channels under 20 um between two macros, except leaf buffers (whose clock output drives registers and macros only), of which each 10 x 10 um bin in a channel keeps at most 4; each other bin of the core keeps at most 24 clock cells, against a mean of 7 over the bins that hold any (those farthest from their sinks go).
+Each cell that goes moves to the nearest bin with room off the macros and channels (a leaf buffer may take a channel bin with room), at the least wire from its driver and to its sinks plus half its move, from the root down so that each cell's driver already stands where it stays; where no bin within three has room, it joins the emptiest of them.
+The QR engine's registers stand in the factor store's channels, and a leaf buffer sent out of them stands behind a macro or at the channel's end, up to 90 um from its registers: on run 22's placement, with every clock cell sent out, 93 leaf buffers stood more than 40 um outside their registers' box, and a shift path into ``u_qr_engine/chain_factor[968]_reg``, whose leaf buffer the second pass had put 91.5 um outside its five registers' box, west of ``u_fstore0``, was left at -128.4 ps of hold after the global route's repair.
+With the leaf buffers kept, at most 4 a bin (run 23, same placement), 5 stood more than 40 um outside their box, the latest 1% of the core registers arrived after 646.6 ps at SS on the stage's estimate against 659.1 ps, and the global route ended at setup -11.23 ps and hold +2.09 ps, against -16.95 and -128.39 ps, with 2,457 hold buffers after the tree against 1,364.
 The bound matters because a late branch is matched by the balancing below across the whole tree: a trial with 15 cells a bin that chose bins by the distance to the sinks alone moved cells up to 142 um and raised the balanced latency from 508 to 786 ps, and one that moved parents and children independently to 565 ps; the stage's rule gives 542.5 ps (run 21).
 The same pass runs again before the stage's legalization for the leaf and delay buffers that the later steps add.
 The zones at the channels' open ends, which placement leaves about 20% full (Flow), keep their clock cells: on run 22's placement a tree that emptied them too took 1,561 delay buffers against 1,330, and at the stage's end its setup skew was 311.8 ps against 287.2 and its latest register arrived at 791.3 ps against 576.8.

@@ -67,9 +67,11 @@ The comment of commit 4aca466 compared the first tree with run 21's, across the 
      - -141.9 ps before, 2,485 buffers; -25.20 and -15.13 ps
    * - global route with repair
      - 698 s
-     - no overflow (24.41%; M2 46.1%, M3 37.6%, M4 29.2%); setup -62.3 ps before repair and -16.95 ps after (TNS -0.193 ns); hold -117.5 ps before, 33 hold buffers, and -128.39 ps at FF after, on one endpoint, ``u_qr_engine/chain_factor[968]_reg/SI``, which the repair left at -128.0 ps
+     - no overflow (24.41%; M2 46.1%, M3 37.6%, M4 29.2%); setup -62.3 ps before repair and -16.95 ps after (TNS -0.193 ns); hold -117.5 ps before, 33 hold buffers, and -128.39 ps after (at SS; -105.01 ps at FF), on one endpoint, ``u_qr_engine/chain_factor[968]_reg/SI``, which the repair left at -128.0 ps
      - no overflow (24.06%); -19.32 ps; -11.71 ps
 
 At the global route the zone at the factor store's south mouth was 26% under cells (run 21, routed: 56%), and the box of x 140 to 150, y 85 to 105 um, where run 21's strip lay, held 325 cells over 25% of its area with 45 clock cells, against 662 cells over 55% with 52 in run 21's routed design.
-The one hold miss of -128 ps on a shift path into ``u_qr_engine/chain_factor[968]_reg`` is not explained yet; its clock arrivals were not read.
-The detailed route has not been started, and since commit e2250ea changes ``flow/cts.tcl`` the next ``make`` on this folder starts again from the tree.
+The one hold miss of -128 ps is on the shift path from ``scan_in[11]`` into ``u_qr_engine/chain_factor[968]_reg``, whose input delay counts from the mean clock arrival.
+A probe of its clock arrivals on the global route's database (placement estimates, FF) put that register's clock 113 ps after the launching reference, behind ``clkspread_77``: the tree stage's second pass had moved that leaf buffer out of the channel between ``u_fstore1`` and ``u_fstore2``, where its five registers stand, to x 86, y 126 um, west of ``u_fstore0`` and 91.5 um outside their box, with 143 ps of slew at the register.
+Run 22's tree left 93 leaf buffers more than 40 um outside their registers' box; run 23 keeps leaf buffers in the channels.
+The stage was run again from the tree at commit e2250ea and gave the same figures at the global route; its detailed route was not started, in favour of run 23's.

@@ -207,7 +207,16 @@ Runs
      - global route
      - -0.31 after placement, -16.95 at global route
      - -0.193 at global route
-     - -128.39 at global route, on one shift path
+     - -128.39 at global route (at SS; -105.01 at FF), on one shift path
      - 0
      - not routed
      - 30,283 with the macros, at global route
+   * - 23 leaf buffers kept in the macro channels
+     - ca8bcc4, on run 22's placement
+     - detailed route (running when this row was written)
+     - -11.23 at global route
+     - -0.035 at global route
+     - +2.09 at global route
+     - 0
+     - not yet routed
+     - 30,259 with the macros, at global route

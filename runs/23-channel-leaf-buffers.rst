@@ -1,0 +1,84 @@
+Leaf buffers kept in the macro channels
+=======================================
+
+Run 23 takes run 22's synthesis, scan, floorplan, grid and placement, whose inputs are unchanged, and builds the tree with the stage of commit ca8bcc4, in which leaf buffers may stay in the macro channels, at most 4 in a 10 x 10 um bin, while every other clock cell still leaves them (``doc/physical.rst``, Clock tree).
+The files of run 22 up to ``stitched.odb`` were copied into a folder of their own under ``/var/cache``, and ``make`` started at the tree with 8 threads; the detailed route runs on 14 threads, as the Makefile pins it.
+
+Why
+---
+
+Run 22's global route left one shift path, from ``scan_in[11]`` into ``u_qr_engine/chain_factor[968]_reg``, at -128.39 ps of hold, which its repair could not mend.
+Its capture clock came through ``clkspread_77``, a leaf buffer that the tree stage's second pass had moved out of the channel between ``u_fstore1`` and ``u_fstore2``, where its five registers stand, to the far side of ``u_fstore0`` (``runs/22-channel-mouth-limit.rst``).
+The QR engine's registers stand in the factor store's channels, so every leaf buffer that drives them was sent out of the channel to a macro's far side or the channel's end.
+
+Trials of the stage
+-------------------
+
+Each trial ran the stage on run 22's stitched design with probe lines that count the clock nets whose driver stands more than 60 or 100 um from a sink (probe scripts outside the repository; the stage's own figures are in its log).
+A second probe read every core register's clock arrival at SS on each trial's ``cts.odb`` (placement estimates), and a third counted the leaf buffers more than 40 um outside their registers' box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells moved, first and second pass
+     - Delay buffers
+     - Clock nets over 60 um (over 100 um), after legalization
+     - Core registers' arrival at SS: median, 99th percentile, latest
+     - Leaf buffers over 40 um outside their box
+   * - every clock cell leaves the channels (run 22's stage; its figures again)
+     - 367, 594
+     - 1,330
+     - 229 (44)
+     - 577.6, 659.1, 708.3 ps
+     - 93
+   * - leaf buffers kept, at most 4 a channel bin, in both passes (commit ca8bcc4)
+     - 261, 407
+     - 1,309
+     - 101 (24)
+     - 575.5, 646.6, 722.9 ps
+     - 5
+   * - leaf buffers kept in the second pass only
+     - 367, 406
+     - 1,330
+     - 111 (22)
+     - 577.1, 647.8, 720.1 ps
+     - 5
+
+The first row reproduced run 22's log exactly, which checks the rewritten pass against the old one.
+Earlier trials of the same rules, and one that searched beyond three bins for the cheapest bin, ran with a fault in the rewritten pass, which emptied bins whose middle lay in a channel of cells that stood beside it; their figures are not used.
+The stage's latest register arrives later with the leaf buffers kept (722.9 against 708.3 ps), but the 99th percentile earlier, with fewer registers after 650 ps (141 against 264).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Result
+     - Run 22
+   * - clock tree
+     - 422 s
+     - 261 and 407 clock cells moved, up to 91.5 and 66.6 um; balanced to 569.2 ps with 1,309 delay buffers; at the stage's end setup -214.5 ps and hold -127.2 ps before repair
+     - 367 and 594, up to 101.5 and 113.3 um; 570.4 ps, 1,330; -227.2 and -100.6 ps
+   * - repair after the tree
+     - 459 s
+     - hold -125.6 ps before repair on 4,101 endpoints; 2,457 hold buffers; setup -17.19 ps and hold -9.55 ps after
+     - -199.2 ps on 4,313; 1,364; -34.36 and -57.93 ps
+   * - global route with repair
+     - 488 s
+     - no overflow (24.01%; M2 46.1%, M3 37.3%, M4 28.8%); setup -37.63 ps before repair and -11.23 ps after (TNS -0.035 ns); hold -62.9 ps before its hold repair, 107 hold buffers, and +2.09 ps after
+     - no overflow (24.41%); -62.3 and -16.95 ps (TNS -0.193 ns); -117.5 ps, 33 buffers, -128.39 ps
+
+At the global route the box of x 140 to 150, y 85 to 105 um, where run 21's strip of violations lay, held 328 cells over 25% of its area, 41 of them clock cells (run 22: 333, 25%, 44, by the same probe).
+The channels held 332 clock-net drivers against run 22's 89, 178 of them leaf buffers whose loads are all registers.
+Run 18's channel held about 80 root buffers and 35 clock gates, and all 245 of its route's violations.
+The stage is meant to leave only leaf buffers in the channels, but a probe of ``tree.odb`` and ``cts.odb`` found 22 clock gates of the QR engine, the back-substitution and the sample path in them at the stage's end and none after its first pass; run 22's tree had the same 22.
+They stand within 2.3 um of a channel's edge (most at x 116.5, 136.7 and 147.3 um), which points to the legalization at the stage's end; where they stood before it was not read.
+
+Detailed route
+--------------
+
+The detailed route started from this global route at 14 threads.
