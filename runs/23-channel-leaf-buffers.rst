@@ -75,8 +75,8 @@ Results
 At the global route the box of x 140 to 150, y 85 to 105 um, where run 21's strip of violations lay, held 328 cells over 25% of its area, 41 of them clock cells (run 22: 333, 25%, 44, by the same probe).
 The channels held 332 clock-net drivers against run 22's 89, 178 of them leaf buffers whose loads are all registers.
 Run 18's channel held about 80 root buffers and 35 clock gates, and all 245 of its route's violations.
-The stage is meant to leave only leaf buffers in the channels, but a probe of ``tree.odb`` and ``cts.odb`` found 22 clock gates of the QR engine, the back-substitution and the sample path in them at the stage's end and none after its first pass; run 22's tree had the same 22.
-They stand within 2.3 um of a channel's edge (most at x 116.5, 136.7 and 147.3 um), which points to the legalization at the stage's end; where they stood before it was not read.
+The stage is meant to leave only leaf buffers in the channels, but 22 clock gates of the QR engine, the back-substitution and the sample path stand in them at the stage's end, within 2.3 um of a channel's edge (most at x 116.5, 136.7 and 147.3 um); run 22's tree had the same 22.
+A probe run of the stage that counted the clock gates in the channels after each step found 21 after the build, none after each of the two passes, and 22 after the stage's final legalization, which moves them in from the bins beside the channels.
 
 Detailed route
 --------------

@@ -77,7 +77,7 @@ Closed:
 Open:
 - sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 18's ECO stage was still in its repair passes (249 violations after four) when it had to stop, run 20 was stopped in its detailed route, run 21's ECO route was stopped at 1,793 violations after its first repair pass, run 22 was not routed, and run 23's detailed route was running when these figures were written;
 - route: run 21's detailed route left 685 violations, 451 of them in a strip 6 um wide (x 146 to 152, y 86 to 106 um) at the south mouth of the channel between `u_fstore1` and `u_fstore2`, whose pins both macros face, where the QR engine's gated clock roots start and the rows are 55 to 88% full; the clock-tree stage's spreading removed run 20's pile of clock cells there (P9) but not the strip. The flow now limits the density of the rows at every channel's open end during placement; run 23 is the first detailed route with that limit, and the first with leaf buffers kept in the channels, where run 18's route left its violations beside clock gates and roots. The denser grid still costs time and violations against run 18's (run 20's probe), and a probe of denser M6 and M7 over the kit's M5 pitch put the clock cells' drop about halfway between the two grids, above the limit (`runs/21-clock-cells-spread.rst`), so the grid stays;
-- the tree's latency: run 23's tree balances to 569.2 ps, and on the stage's estimate the core registers' median arrival at SS is 575.5 ps and their 99th percentile 646.6 ps, against the target of at most 600 ps of insertion; 22 clock gates stand in the channels at the tree stage's end, though its rule sends them out;
+- the tree's latency: run 23's tree balances to 569.2 ps, and on the stage's estimate the core registers' median arrival at SS is 575.5 ps and their 99th percentile 646.6 ps, against the target of at most 600 ps of insertion; 22 clock gates stand in the channels at the tree stage's end, moved in by its final legalization after its rule has sent them out;
 - the detailed router's memory: 35.8 GB at 14 threads in run 21, 36.6 GB in run 20 and 35.3 GB in run 18 with windows of 14 gcells over the die (run 17: 47.9 GB with windows of 7), and the ECO's route 35.4 GB, so two routes cannot run side by side;
 - timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS; run 18's routed design reads setup +2.91 ps and hold -18.9 ps at FF on the flow's own extraction, before its ECO;
 - clocks: port skew of `clk` 93.7 ps at SS against 50.9 at `u_qr_engine/chain_factor[327]_reg`, and two clock pins over 60 ps at TT (85.8 ps), against 93 pins in run 15 before the tree stage kept leaf buffers in their registers' box and split wide leaf nets; the register arrivals spread 107.7 ps (1st to 99th percentile) against the tree's target of 60, and about half of the tree's cells are dummy loads and balancing buffers;
