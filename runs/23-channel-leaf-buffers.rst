@@ -2,7 +2,7 @@ Leaf buffers kept in the macro channels
 =======================================
 
 Run 23 takes run 22's synthesis, scan, floorplan, grid and placement, whose inputs are unchanged, and builds the tree with the stage of commit ca8bcc4, in which leaf buffers may stay in the macro channels, at most 4 in a 10 x 10 um bin, while every other clock cell still leaves them (``doc/physical.rst``, Clock tree).
-The files of run 22 up to ``stitched.odb`` were copied into a folder of their own under ``/var/cache``, and ``make`` started at the tree with 8 threads; the detailed route runs on 14 threads, as the Makefile pins it.
+The files of run 22 up to ``stitched.odb`` were copied into a folder of their own under ``/var/cache``, and ``make`` started at the tree with 8 threads; the detailed route and the ECO run on 14 threads, as the Makefile pins them.
 
 Why
 ---
@@ -81,4 +81,25 @@ A probe run of the stage that counted the clock gates in the channels after each
 Detailed route
 --------------
 
-The detailed route started from this global route at 14 threads.
+The detailed route took 5,763 s (1.6 hours) on 14 threads with a peak of 35.4 GB, against run 21's 3.2 hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 23
+     - Run 21
+   * - first pass over the die
+     - 32,716
+     - 37,649
+   * - second pass over the die
+     - 7,874
+     - 10,646
+   * - repair passes 1 to 5
+     - 555, 129, 94, 28, 16
+     - 2,259, 1,139, 888, 772, 685
+
+A probe of the route's violation report (``reports/route_drc.rpt``; binned by the middle of each marker) read the 16 left: 7 shorts, 5 metal spacings, 3 end-of-line keep-outs and 1 end-of-line spacing, 10 of them on M4, 4 on M3 and 2 on M2.
+Eleven lie in one 10 x 10 um bin at x 120 to 130, y 90 to 100 um, south of ``u_fstore1`` beside the mouth of the channel between ``u_fstore0`` and ``u_fstore1``, and 3 in the channel between ``u_fstore1`` and ``u_fstore2``; none lies in run 21's strip (x 146 to 152, y 86 to 106 um), which held 451.
+On the flow's extraction the routed design reads setup -50.47 ps at SS (TNS -0.219 ns) and hold -13.00 ps (at SS; -3.83 ps at FF), and the worst slew at SS is 407.07 ps at ``u_backsub/place13971/A`` against 320 ps.
+The ECO stage started from this database.

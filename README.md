@@ -12,7 +12,7 @@ The block stands on the outline of the requirements: a core of 297.216 x 185.760
 It is not signed off, and no design on this outline has yet been through its ECO stage and `make signoff`.
 Run 21 (`runs/21-clock-cells-spread.rst`) took run 20's placement through the clock-tree stage of commit 4be606f, which spreads clock cells out of the macro channels and out of piles, and on through the global route (no overflow; setup -19.32 ps and hold -11.71 ps at FF after repair) and the detailed route (commit 4be606f for the flow), which left 685 violations after five repair passes (run 20: 2,563 after two), 451 of them in one strip at the south mouth of the channel between `u_fstore1` and `u_fstore2`; its routed design reads setup -44.44 ps and hold -16.92 ps at FF on the flow's extraction, before its ECO, whose route was stopped in its second repair pass at 1,793 violations.
 Run 22 (`runs/22-channel-mouth-limit.rst`) placed run 20's floorplan again with a density limit on the zones at the macro channels' open ends (commit e735be8; that zone at the factor store's mouth went from 49% to 20% under cells) and reached the global route with the tree of commit 4aca466: no overflow, setup -16.95 ps, and hold -128.39 ps (at SS; -105.01 ps at FF) on one shift path into `u_qr_engine/chain_factor[968]_reg` that the repair could not mend, whose leaf buffer the tree stage had moved out of the channel where its registers stand, 91.5 um outside their box; it was not routed.
-Run 23 (`runs/23-channel-leaf-buffers.rst`) took run 22's placement through the tree stage of commit ca8bcc4, which keeps leaf buffers in the macro channels (at most 4 in a 10 x 10 um bin), and reached the global route with no overflow, setup -11.23 ps (TNS -0.035 ns) and hold +2.09 ps after repair; its detailed route was running when these figures were written.
+Run 23 (`runs/23-channel-leaf-buffers.rst`) took run 22's placement through the tree stage of commit ca8bcc4, which keeps leaf buffers in the macro channels (at most 4 in a 10 x 10 um bin), and reached the global route with no overflow, setup -11.23 ps (TNS -0.035 ns) and hold +2.09 ps after repair. Its detailed route (1.6 hours on 14 threads) left 16 violations after five repair passes, none in run 21's strip at the south mouth of the factor store's channel, and its routed design reads setup -50.47 ps and hold -13.00 ps (at SS; -3.83 ps at FF) on the flow's extraction, before its ECO stage.
 Run 20 (`runs/20-interface-mends-dense-grid.rst`) took the RTL and flow of commit 0cc80f9, with the TAP, BIST and APB mends, the denser grid and the clock cells moved out of the macro channels, from an empty build folder to the global route (no overflow; setup -8.37 ps and hold +2.44 ps at FF after repair). Its detailed route converged far more slowly than run 18's (2,563 violations after two repair passes, against 425) and was stopped in its third repair pass, so run 20 has no routed design.
 Run 18 (`runs/18-wide-channel-and-windows.rst`) took the flow of commit d1babcc, with the 27.6 um combining-store channel, from an empty build folder through the detailed route, which left 245 violations, all in two clusters of clock gates and tree roots in the factor store's channel (P9); its ECO stage was still in its repair passes (249 violations after four) when it was stopped, so run 18 has no sign-off.
 Run 17 (`runs/17-outline-at-52.rst`) took the same outline with the flow of commit 88062b1 through the detailed route; its ECO stage was stopped after six repair passes, at 27 violations.
@@ -31,7 +31,7 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | hold | 0 | -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3 endpoints, from `u_fstore2/u_macro/rd_out[40]`), without the ECO; estimates on the macros' typical placeholder view | run 17, diagnostic sign-off |
 | hold buffers | hundreds, not thousands | 2,457 after the tree and 107 at the global route (run 22: 1,364 and 33, with one shift path left at -128 ps; run 21: 2,485 and 48; run 20: 2,117 and 85; run 15: 7,686 and 347) | run 23 |
 | global-route overflow | 0 | 0; setup -11.23 ps and hold +2.09 ps after the global route's repair (run 22: -16.95 and -128.39 ps; run 21: -19.32 and -11.71 ps; run 20: -8.37 and +2.44 ps) | run 23 |
-| detailed route | no violation | run 21: 685 router violations after two passes over the die and five repair passes (3.2 hours, 35.8 GB on 14 threads), 451 of them in one strip at the south mouth of the factor store's channel; run 20: 2,563 after two repair passes, stopped; run 18: 245 after five, all in the factor store's channel (P9); run 17: 92, and its ECO stage reached 27 after six repair passes and was stopped | runs 21, 20, 18 |
+| detailed route | no violation | run 23: 16 router violations after two passes over the die and five repair passes (1.6 hours, 35.4 GB on 14 threads), none in run 21's strip, 11 in one 10 x 10 um bin south of `u_fstore1`; run 21: 685 router violations after two passes over the die and five repair passes (3.2 hours, 35.8 GB on 14 threads), 451 of them in one strip at the south mouth of the factor store's channel; run 20: 2,563 after two repair passes, stopped; run 18: 245 after five, all in the factor store's channel (P9); run 17: 92, and its ECO stage reached 27 after six repair passes and was stopped | runs 23, 21, 20, 18 |
 | LVS and DRC | clean | LVS: 15 shorts, all in and beside the combining store's channel, from the route's violations; DRC: 2 M4 spacings (M4.S.1) on the deck's 124 windows; both passed in run 15 | run 17, diagnostic sign-off |
 | clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 515.0 ps; 107.7 ps (172.0 ps in all); 34.7 to 113.4 ps (`make clock-tree`); estimates on the macros' typical placeholder view, from which the 80 ps is derived | run 17 |
 | clock slew at TT | at most 60 ps (sign-off) | 85.8 ps on 2 of 17,628 clock pins, worst `u_qr_engine/chain_factor[560]_reg` (run 15: 219.8 ps on 93) | run 17, diagnostic sign-off |
@@ -75,8 +75,8 @@ Closed:
 - the sign-off configuration for the whole run and `make signoff`, with the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case.
 
 Open:
-- sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 18's ECO stage was still in its repair passes (249 violations after four) when it had to stop, run 20 was stopped in its detailed route, run 21's ECO route was stopped at 1,793 violations after its first repair pass, run 22 was not routed, and run 23's detailed route was running when these figures were written;
-- route: run 21's detailed route left 685 violations, 451 of them in a strip 6 um wide (x 146 to 152, y 86 to 106 um) at the south mouth of the channel between `u_fstore1` and `u_fstore2`, whose pins both macros face, where the QR engine's gated clock roots start and the rows are 55 to 88% full; the clock-tree stage's spreading removed run 20's pile of clock cells there (P9) but not the strip. The flow now limits the density of the rows at every channel's open end during placement; run 23 is the first detailed route with that limit, and the first with leaf buffers kept in the channels, where run 18's route left its violations beside clock gates and roots. The denser grid still costs time and violations against run 18's (run 20's probe), and a probe of denser M6 and M7 over the kit's M5 pitch put the clock cells' drop about halfway between the two grids, above the limit (`runs/21-clock-cells-spread.rst`), so the grid stays;
+- sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 18's ECO stage was still in its repair passes (249 violations after four) when it had to stop, run 20 was stopped in its detailed route, run 21's ECO route was stopped at 1,793 violations after its first repair pass, run 22 was not routed, and run 23's detailed route left 16 violations, with its ECO stage started from it;
+- route: run 23's detailed route left 16 violations (11 of them in one 10 x 10 um bin south of `u_fstore1`), for its ECO stage to clear. Run 21's had left 685, 451 of them in a strip 6 um wide at the south mouth of the channel between `u_fstore1` and `u_fstore2`, in rows 55 to 88% full (P9); run 23, the first detailed route with the density limit at the channels' open ends and with leaf buffers kept in the channels, left none there, in half of run 21's time on the same grid. A probe of denser M6 and M7 over the kit's M5 pitch put the clock cells' drop about halfway between the kit's grid and the flow's, above the limit (`runs/21-clock-cells-spread.rst`), so the grid stays;
 - the tree's latency: run 23's tree balances to 569.2 ps, and on the stage's estimate the core registers' median arrival at SS is 575.5 ps and their 99th percentile 646.6 ps, against the target of at most 600 ps of insertion; 22 clock gates stand in the channels at the tree stage's end, moved in by its final legalization after its rule has sent them out;
 - the detailed router's memory: 35.8 GB at 14 threads in run 21, 36.6 GB in run 20 and 35.3 GB in run 18 with windows of 14 gcells over the die (run 17: 47.9 GB with windows of 7), and the ECO's route 35.4 GB, so two routes cannot run side by side;
 - timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS; run 18's routed design reads setup +2.91 ps and hold -18.9 ps at FF on the flow's own extraction, before its ECO;
