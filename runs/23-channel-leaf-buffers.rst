@@ -102,4 +102,22 @@ The detailed route took 5,763 s (1.6 hours) on 14 threads with a peak of 35.4 GB
 A probe of the route's violation report (``reports/route_drc.rpt``; binned by the middle of each marker) read the 16 left: 7 shorts, 5 metal spacings, 3 end-of-line keep-outs and 1 end-of-line spacing, 10 of them on M4, 4 on M3 and 2 on M2.
 Eleven lie in one 10 x 10 um bin at x 120 to 130, y 90 to 100 um, south of ``u_fstore1`` beside the mouth of the channel between ``u_fstore0`` and ``u_fstore1``, and 3 in the channel between ``u_fstore1`` and ``u_fstore2``; none lies in run 21's strip (x 146 to 152, y 86 to 106 um), which held 451.
 On the flow's extraction the routed design reads setup -50.47 ps at SS (TNS -0.219 ns) and hold -13.00 ps (at SS; -3.83 ps at FF), and the worst slew at SS is 407.07 ps at ``u_backsub/place13971/A`` against 320 ps.
-The ECO stage started from this database.
+
+ECO
+---
+
+The ECO's plan (``eco_edits.tcl``, 319 s, 5.2 GB) read the routed database with its SPEF at setup -50.47 ps and hold -13.00 ps.
+Its repairs put 41 buffers on 36 nets over the slew limit, took setup to +0.95 ps on the plan's estimates by resizing 9 cells, adding 5 buffers and swapping pins on 6, and added 38 hold buffers for 50 endpoints; after the legalization of the new and resized cells its estimates read setup -20.00 ps and hold -3.68 ps.
+The plan edited 95 nets and 95 cells.
+The ECO stage (4,980 s, 49.0 GB at its peak, above the machine's 47 GB of memory, so swap was in use) rerouted 207 nets without a DRT-1231 stop; its pass over the die left 2,144 violations, and its repair passes 605, 63, 1, 1 and 0.
+
+On the flow's extraction the ECO's design reads setup -63.24 ps at SS (TNS -0.313 ns) and hold +0.08 ps, and its worst slew at SS is 380.17 ps at ``u_qr_engine/_11302_/B2``, against 320 ps.
+The six worst setup endpoints, -25.4 to -63.2 ps, are ``u_qr_engine/u_rotator/multiplicand[51]`` to ``[56]``, the routed design's worst before the ECO as well (-50.47 ps at ``multiplicand[55]``); the next, in ``u_backsub``'s queue registers, are within -5 ps.
+A probe of the worst path on the ECO's database and SPEF (SS) shows its launching register, ``u_qr_engine/act_r_select[8]_reg``, clocked at 616.5 ps and the capturing one, behind the rotator's input clock gate, at 499.3 ps, so 117 ps of the clock tree's skew works against it, and two long nets on the way: 184.4 ps through ``place14759`` (a ``BUFx6f`` fed by a net of 64.1 fF with 12 loads) and 95.1 ps into an ``INVx1`` behind a net of 34.6 fF.
+The plan's repair met this path on placement estimates, so those nets' routed parasitics are what it missed.
+
+Finish
+------
+
+The finish stage (440 s, 6.9 GB) placed 827,944 fill cells, for 949,088 instances, and read setup -63.24 ps and hold +0.08 ps; its picture is ``doc/routed.png``.
+``make signoff`` has not been run on this design.
