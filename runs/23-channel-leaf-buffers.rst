@@ -120,4 +120,15 @@ Finish
 ------
 
 The finish stage (440 s, 6.9 GB) placed 827,944 fill cells, for 949,088 instances, and read setup -63.24 ps and hold +0.08 ps; its picture is ``doc/routed.png``.
-``make signoff`` has not been run on this design.
+
+The GDS, the timing views and their read-back (``make gds views views-check``, which printed ``VIEWS PASS``) and ``make clock-tree`` followed.
+The clock-tree report (SS, on the finished design and its SPEF) reads the core registers' insertion from 490.5 to 738.7 ps, mean 572.1 ps, a spread of 130.0 ps from the 1st to the 99th percentile (248.1 ps in all), and the macros clocked 4.1 to 133.8 ps ahead of their launching registers (``u_fstore2`` 4.1 ps, ``u_fstore1`` 133.8 ps), against targets of at most 600 ps, at most 60 ps and 80 within 20 ps.
+
+Timing sign-off
+---------------
+
+``signoff run signoff/itzehoe_mmse.toml --only timing``, with its own output folder and 4 jobs, judged the finished design.
+``parasitics`` and ``corners`` passed.
+``slack`` passed 41 of its 42 items: setup in operation at SS is -63.24 ps on 14 of 37,103 endpoints (-0.313 ns in all), from ``u_qr_engine/act_r_select[8]_reg`` to ``u_qr_engine/u_rotator/multiplicand[55]_reg``; hold is met at every corner in both modes, by +0.1 ps at FF, +4.8 ps at SS and +8.2 ps at TT.
+``electrical`` passed 7 of 13 items: slew is over 320 ps on 14 pins at SS and 4 at TT and FF in each mode, worst ``u_qr_engine/_11302_/B2`` at 380.2 ps.
+Both stand as open items on their pending rows, which now carry these figures.

@@ -27,16 +27,16 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | outline | 52% starting utilization, 1.6 : 1; die at most 57,500 um2 | 51.94%, aspect 1.600, die 57,316 um2 (sign-off's goal passes; own check `make check-utilization` passes) | run 17, diagnostic sign-off |
-| core clock | 983.04 MHz (1017.2 ps) | run 23 after its ECO, on the flow's extraction: setup -63.24 ps at SS (TNS -0.313 ns), worst `u_qr_engine/act_r_select[8]_reg` to `u_qr_engine/u_rotator/multiplicand[55]_reg`, with 117 ps of clock skew against it; run 17: setup -18.1 ps at SS on 21 of 37,103 endpoints (TNS -0.166 ns), worst `u_bist/bist_clear_reg` to `u_cstore1/u_macro/wd_in[38]`, without the ECO; +3.7 ps in run 15's sign-off; estimates on the macros' typical placeholder view | runs 23, 17, 15 |
-| hold | 0 | run 23 after its ECO, on the flow's extraction: +0.08 ps; run 17: -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3 endpoints, from `u_fstore2/u_macro/rd_out[40]`), without the ECO; estimates on the macros' typical placeholder view | runs 23, 17 (diagnostic sign-off) |
+| core clock | 983.04 MHz (1017.2 ps) | run 23 in `signoff run --only timing`: setup -63.24 ps at SS in operation on 14 of 37,103 endpoints (TNS -0.313 ns), worst `u_qr_engine/act_r_select[8]_reg` to `u_qr_engine/u_rotator/multiplicand[55]_reg`, with 117 ps of clock skew against it; shift mode meets setup; run 17: setup -18.1 ps at SS on 21 of 37,103 endpoints (TNS -0.166 ns), worst `u_bist/bist_clear_reg` to `u_cstore1/u_macro/wd_in[38]`, without the ECO; +3.7 ps in run 15's sign-off; estimates on the macros' typical placeholder view | run 23, timing sign-off; runs 17, 15 |
+| hold | 0 | run 23 in `signoff run --only timing`: +0.1 ps at FF, +4.8 ps at SS and +8.2 ps at TT, in both modes; run 17: -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3 endpoints, from `u_fstore2/u_macro/rd_out[40]`), without the ECO; estimates on the macros' typical placeholder view | run 23, timing sign-off; run 17, diagnostic sign-off |
 | hold buffers | hundreds, not thousands | 2,457 after the tree and 107 at the global route (run 22: 1,364 and 33, with one shift path left at -128 ps; run 21: 2,485 and 48; run 20: 2,117 and 85; run 15: 7,686 and 347) | run 23 |
 | global-route overflow | 0 | 0; setup -11.23 ps and hold +2.09 ps after the global route's repair (run 22: -16.95 and -128.39 ps; run 21: -19.32 and -11.71 ps; run 20: -8.37 and +2.44 ps) | run 23 |
 | detailed route | no violation | run 23: 16 router violations after two passes over the die and five repair passes (1.6 hours, 35.4 GB on 14 threads), none in run 21's strip, 11 in one 10 x 10 um bin south of `u_fstore1`, and 0 after its ECO's route; run 21: 685 router violations after two passes over the die and five repair passes (3.2 hours, 35.8 GB on 14 threads), 451 of them in one strip at the south mouth of the factor store's channel; run 20: 2,563 after two repair passes, stopped; run 18: 245 after five, all in the factor store's channel (P9); run 17: 92, and its ECO stage reached 27 after six repair passes and was stopped | runs 23, 21, 20, 18 |
 | LVS and DRC | clean | LVS: 15 shorts, all in and beside the combining store's channel, from the route's violations; DRC: 2 M4 spacings (M4.S.1) on the deck's 124 windows; both passed in run 15 | run 17, diagnostic sign-off |
-| clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 515.0 ps; 107.7 ps (172.0 ps in all); 34.7 to 113.4 ps (`make clock-tree`); estimates on the macros' typical placeholder view, from which the 80 ps is derived | run 17 |
+| clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 738.7 ps at the latest register (mean 572.1 ps); 130.0 ps (248.1 ps in all); 4.1 to 133.8 ps (`make clock-tree` on the finished design; run 17: 515.0 ps, 107.7 ps, 34.7 to 113.4 ps); estimates on the macros' typical placeholder view, from which the 80 ps is derived | run 23 |
 | clock slew at TT | at most 60 ps (sign-off) | 85.8 ps on 2 of 17,628 clock pins, worst `u_qr_engine/chain_factor[560]_reg` (run 15: 219.8 ps on 93) | run 17, diagnostic sign-off |
 | port skew of `clk` at SS | at most 50.9 ps (sign-off) | 93.7 ps at `u_qr_engine/chain_factor[327]_reg`, 1 of 1,333 port registers; an estimate on the macros' typical placeholder view | run 17, diagnostic sign-off |
-| data slew at SS | at most 320 ps (sign-off) | 95 pins over, worst `place13185/A` at 423.2 ps, without the ECO | run 17, diagnostic sign-off |
+| data slew at SS | at most 320 ps (sign-off) | 14 pins over at SS and 4 at TT and FF, in both modes, worst `u_qr_engine/_11302_/B2` at 380.2 ps (run 17 without its ECO: 95, worst 423.2 ps) | run 23, timing sign-off |
 | power at the workload | reported | 110.28 mW, 67.05 mW of it in the macros | run 17, diagnostic sign-off |
 | static IR at the workload's power | at most 2.4% a rail (sign-off) | VDD 1.38% (8.67 mV at `u_cstore0/u_macro`), VSS 1.40% (8.82 mV at `u_sbuf1/u_macro`) | run 17, diagnostic sign-off |
 | static IR at 1.25 times that power | at most 3% a rail | VDD 1.72%, VSS 1.75% (`make check-ir-margin` passes) | run 17, own check |
@@ -52,7 +52,7 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants,faults` at commit 0afcdfb |
 | coverage | 90% lines and branches | 98.5% lines, 96.8% branches | the same run at commit 0afcdfb |
 | crossings, structure, equivalence, RTL match, gate-level simulation, SDC, grid, power, macros, placement, parasitics, corners | every check | pass | run 17, diagnostic sign-off |
-| hand-off views | built and read back | all eight built, `make views-check` passes, and each of its six planted faults fails it | run 17, diagnostic views |
+| hand-off views | built and read back | all eight built and `make views-check` passes (run 23); each of its six planted faults failed it on run 17's views | runs 23, 17 |
 
 ## Status
 
