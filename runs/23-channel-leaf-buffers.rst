@@ -131,4 +131,10 @@ Timing sign-off
 ``parasitics`` and ``corners`` passed.
 ``slack`` passed 41 of its 42 items: setup in operation at SS is -63.24 ps on 14 of 37,103 endpoints (-0.313 ns in all), from ``u_qr_engine/act_r_select[8]_reg`` to ``u_qr_engine/u_rotator/multiplicand[55]_reg``; hold is met at every corner in both modes, by +0.1 ps at FF, +4.8 ps at SS and +8.2 ps at TT.
 ``electrical`` passed 7 of 13 items: slew is over 320 ps on 14 pins at SS and 4 at TT and FF in each mode, worst ``u_qr_engine/_11302_/B2`` at 380.2 ps.
-Both stand as open items on their pending rows, which now carry these figures.
+``clocks`` passed 17 of 22 items: the port skew of ``clk`` is 68.1 ps at SS (3 of 1,333 port registers over 50.9 ps; worst ``u_qr_engine/chain_factor[968]_reg``), 58.9 ps at TT and 57.7 ps at FF, and the clock slew at TT is over 60 ps on 31 of 17,628 clock pins, worst 191.4 ps at ``u_qr_engine/chain_factor[514]_reg``, in both modes.
+``sdc``, ``constrained`` and ``exceptions`` passed, and the run ended ``SIGNOFF PARTIAL`` with slack, clocks and electrical open on their pending rows, which now carry these figures; it took 1,437 s.
+
+A probe of the two clock nets named there, on the ECO's database, found each leaf net reaching across a macro.
+``u_qr_engine/chain_factor[514]_reg`` hangs on a leaf buffer at x 106.2, y 184.1 um, in the channel between ``u_fstore0`` and ``u_fstore1``, whose five registers stand from x 109.1 to 139.9 um, in that channel and in the next one, with ``u_fstore1`` between them.
+``u_qr_engine/chain_factor[968]_reg`` stands at x 167.5 um, east of ``u_fstore2``, while its leaf buffer ``clkspread_77`` and its other four registers stand in the channel west of it.
+The builder clusters registers by distance, and the stage splits a leaf net by the span of its registers only, not by the macros between them; nets that cross a macro are the next change to the tree stage.

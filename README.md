@@ -12,7 +12,7 @@ The block stands on the outline of the requirements: a core of 297.216 x 185.760
 It is not signed off: run 23 is the first design on this outline through its ECO stage, and it has not been through `make signoff`.
 Run 21 (`runs/21-clock-cells-spread.rst`) took run 20's placement through the clock-tree stage of commit 4be606f, which spreads clock cells out of the macro channels and out of piles, and on through the global route (no overflow; setup -19.32 ps and hold -11.71 ps at FF after repair) and the detailed route (commit 4be606f for the flow), which left 685 violations after five repair passes (run 20: 2,563 after two), 451 of them in one strip at the south mouth of the channel between `u_fstore1` and `u_fstore2`; its routed design reads setup -44.44 ps and hold -16.92 ps at FF on the flow's extraction, before its ECO, whose route was stopped in its second repair pass at 1,793 violations.
 Run 22 (`runs/22-channel-mouth-limit.rst`) placed run 20's floorplan again with a density limit on the zones at the macro channels' open ends (commit e735be8; that zone at the factor store's mouth went from 49% to 20% under cells) and reached the global route with the tree of commit 4aca466: no overflow, setup -16.95 ps, and hold -128.39 ps (at SS; -105.01 ps at FF) on one shift path into `u_qr_engine/chain_factor[968]_reg` that the repair could not mend, whose leaf buffer the tree stage had moved out of the channel where its registers stand, 91.5 um outside their box; it was not routed.
-Run 23 (`runs/23-channel-leaf-buffers.rst`) took run 22's placement through the tree stage of commit ca8bcc4, which keeps leaf buffers in the macro channels (at most 4 in a 10 x 10 um bin), and reached the global route with no overflow, setup -11.23 ps (TNS -0.035 ns) and hold +2.09 ps after repair. Its detailed route (1.6 hours on 14 threads) left 16 violations after five repair passes, none in run 21's strip at the south mouth of the factor store's channel, and its routed design reads setup -50.47 ps and hold -13.00 ps (at SS; -3.83 ps at FF) on the flow's extraction. Its ECO stage (1.4 hours) rerouted 207 nets to no violation, and left setup -63.24 ps at SS (TNS -0.313 ns) on six registers of `u_qr_engine/u_rotator/multiplicand` and hold +0.08 ps on the flow's extraction.
+Run 23 (`runs/23-channel-leaf-buffers.rst`) took run 22's placement through the tree stage of commit ca8bcc4, which keeps leaf buffers in the macro channels (at most 4 in a 10 x 10 um bin), and reached the global route with no overflow, setup -11.23 ps (TNS -0.035 ns) and hold +2.09 ps after repair. Its detailed route (1.6 hours on 14 threads) left 16 violations after five repair passes, none in run 21's strip at the south mouth of the factor store's channel, and its routed design reads setup -50.47 ps and hold -13.00 ps (at SS; -3.83 ps at FF) on the flow's extraction. Its ECO stage (1.4 hours) rerouted 207 nets to no violation, and left setup -63.24 ps at SS (TNS -0.313 ns) on six registers of `u_qr_engine/u_rotator/multiplicand` and hold +0.08 ps on the flow's extraction. Its finished design went through the GDS, the views (`make views-check` passes) and `signoff run --only timing`, which gave `SIGNOFF PARTIAL` with parasitics, corners, sdc, constrained and exceptions passing and slack (that setup miss; hold met everywhere), clocks (port skew and clock slew) and electrical (data slew) open; `make signoff` has not been run on it.
 Run 20 (`runs/20-interface-mends-dense-grid.rst`) took the RTL and flow of commit 0cc80f9, with the TAP, BIST and APB mends, the denser grid and the clock cells moved out of the macro channels, from an empty build folder to the global route (no overflow; setup -8.37 ps and hold +2.44 ps at FF after repair). Its detailed route converged far more slowly than run 18's (2,563 violations after two repair passes, against 425) and was stopped in its third repair pass, so run 20 has no routed design.
 Run 18 (`runs/18-wide-channel-and-windows.rst`) took the flow of commit d1babcc, with the 27.6 um combining-store channel, from an empty build folder through the detailed route, which left 245 violations, all in two clusters of clock gates and tree roots in the factor store's channel (P9); its ECO stage was still in its repair passes (249 violations after four) when it was stopped, so run 18 has no sign-off.
 Run 17 (`runs/17-outline-at-52.rst`) took the same outline with the flow of commit 88062b1 through the detailed route; its ECO stage was stopped after six repair passes, at 27 violations.
@@ -34,8 +34,8 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 | detailed route | no violation | run 23: 16 router violations after two passes over the die and five repair passes (1.6 hours, 35.4 GB on 14 threads), none in run 21's strip, 11 in one 10 x 10 um bin south of `u_fstore1`, and 0 after its ECO's route; run 21: 685 router violations after two passes over the die and five repair passes (3.2 hours, 35.8 GB on 14 threads), 451 of them in one strip at the south mouth of the factor store's channel; run 20: 2,563 after two repair passes, stopped; run 18: 245 after five, all in the factor store's channel (P9); run 17: 92, and its ECO stage reached 27 after six repair passes and was stopped | runs 23, 21, 20, 18 |
 | LVS and DRC | clean | LVS: 15 shorts, all in and beside the combining store's channel, from the route's violations; DRC: 2 M4 spacings (M4.S.1) on the deck's 124 windows; both passed in run 15 | run 17, diagnostic sign-off |
 | clock tree at SS | insertion at most 600 ps, register spread (1st to 99th percentile) at most 60 ps, macros 80 ps within 20 ahead of their launching registers | 738.7 ps at the latest register (mean 572.1 ps); 130.0 ps (248.1 ps in all); 4.1 to 133.8 ps (`make clock-tree` on the finished design; run 17: 515.0 ps, 107.7 ps, 34.7 to 113.4 ps); estimates on the macros' typical placeholder view, from which the 80 ps is derived | run 23 |
-| clock slew at TT | at most 60 ps (sign-off) | 85.8 ps on 2 of 17,628 clock pins, worst `u_qr_engine/chain_factor[560]_reg` (run 15: 219.8 ps on 93) | run 17, diagnostic sign-off |
-| port skew of `clk` at SS | at most 50.9 ps (sign-off) | 93.7 ps at `u_qr_engine/chain_factor[327]_reg`, 1 of 1,333 port registers; an estimate on the macros' typical placeholder view | run 17, diagnostic sign-off |
+| clock slew at TT | at most 60 ps (sign-off) | 191.4 ps on 31 of 17,628 clock pins, worst `u_qr_engine/chain_factor[514]_reg`, whose leaf net reaches across `u_fstore1` (run 17: 85.8 ps on 2; run 15: 219.8 ps on 93) | run 23, timing sign-off |
+| port skew of `clk` at SS | at most 50.9 ps (sign-off) | 68.1 ps at `u_qr_engine/chain_factor[968]_reg`, 3 of 1,333 port registers (58.9 ps at TT, 57.7 ps at FF; run 17: 93.7 ps at SS); an estimate on the macros' typical placeholder view | run 23, timing sign-off |
 | data slew at SS | at most 320 ps (sign-off) | 14 pins over at SS and 4 at TT and FF, in both modes, worst `u_qr_engine/_11302_/B2` at 380.2 ps (run 17 without its ECO: 95, worst 423.2 ps) | run 23, timing sign-off |
 | power at the workload | reported | 110.28 mW, 67.05 mW of it in the macros | run 17, diagnostic sign-off |
 | static IR at the workload's power | at most 2.4% a rail (sign-off) | VDD 1.38% (8.67 mV at `u_cstore0/u_macro`), VSS 1.40% (8.82 mV at `u_sbuf1/u_macro`) | run 17, diagnostic sign-off |
@@ -77,11 +77,11 @@ Closed:
 Open:
 - sign-off: no design on the 52% outline has yet been through its ECO stage and `make signoff`; run 18's ECO stage was still in its repair passes (249 violations after four) when it had to stop, run 20 was stopped in its detailed route, run 21's ECO route was stopped at 1,793 violations after its first repair pass, run 22 was not routed, and run 23 has been through its ECO stage (0 route violations, setup -63.24 ps) but not through `make signoff`;
 - route: run 23's detailed route left 16 violations (11 of them in one 10 x 10 um bin south of `u_fstore1`), and its ECO's route none. Run 21's had left 685, 451 of them in a strip 6 um wide at the south mouth of the channel between `u_fstore1` and `u_fstore2`, in rows 55 to 88% full (P9); run 23, the first detailed route with the density limit at the channels' open ends and with leaf buffers kept in the channels, left none there, in half of run 21's time on the same grid. A probe of denser M6 and M7 over the kit's M5 pitch put the clock cells' drop about halfway between the kit's grid and the flow's, above the limit (`runs/21-clock-cells-spread.rst`), so the grid stays;
-- the tree's latency: run 23's tree balances to 569.2 ps, and on the stage's estimate the core registers' median arrival at SS is 575.5 ps and their 99th percentile 646.6 ps, against the target of at most 600 ps of insertion; 22 clock gates stand in the channels at the tree stage's end, moved in by its final legalization after its rule has sent them out;
+- the tree stage's final legalization moves 22 clock gates into the macro channels after its passes have sent them out (run 23's record);
 - the detailed router's memory: 35.8 GB at 14 threads in run 21, 36.6 GB in run 20 and 35.3 GB in run 18 with windows of 14 gcells over the die (run 17: 47.9 GB with windows of 7), and the ECO's route 35.4 GB, so two routes cannot run side by side;
 - timing: run 23's ECO left setup -63.24 ps at SS on `u_qr_engine/u_rotator/multiplicand[51]` to `[56]` (the routed design's worst before it too, at -50.47 ps), which its plan had met on placement estimates; the launching register is clocked 117 ps after the capturing one, behind the rotator's input clock gate, and two long nets on the path cost 184 and 95 ps. Its worst slew at SS is 380.17 ps against 320. A further ECO round, or a tree that clocks that gate later, is the next step;
 - timing of run 17's routed design without its ECO: setup -18.1 ps (21 endpoints), hold -2.7 ps at FF (1 endpoint) and -1.5 ps at SS (3), 95 pins over 320 ps of slew at SS; run 18's routed design reads setup +2.91 ps and hold -18.9 ps at FF on the flow's own extraction, before its ECO;
-- clocks: port skew of `clk` 93.7 ps at SS against 50.9 at `u_qr_engine/chain_factor[327]_reg`, and two clock pins over 60 ps at TT (85.8 ps), against 93 pins in run 15 before the tree stage kept leaf buffers in their registers' box and split wide leaf nets; the register arrivals spread 107.7 ps (1st to 99th percentile) against the tree's target of 60, and about half of the tree's cells are dummy loads and balancing buffers;
+- clocks: in run 23's timing sign-off, port skew of `clk` 68.1 ps at SS against 50.9 at `u_qr_engine/chain_factor[968]_reg`, and 31 clock pins over 60 ps at TT (191.4 ps at `u_qr_engine/chain_factor[514]_reg`); both registers hang on leaf nets that reach across a factor-store macro, which the tree stage's split of wide leaf nets does not look for (run 17: 93.7 ps and 2 pins); on the finished design the core registers arrive from 490.5 to 738.7 ps at SS (mean 572.1 ps) against at most 600 ps of insertion, spread 130.0 ps from the 1st to the 99th percentile against 60, and the macros are clocked 4.1 to 133.8 ps ahead of their launching registers against 80 within 20 (`make clock-tree`); about half of the tree's cells are dummy loads and balancing buffers;
 - clock-tree drop: 16.73 mV (2.65%) against 12.6 mV (2%) at 1.25 times the power in run 17, at the leaf buffer `clkbuf_leaf_146_clk_regs` near the east edge, where the drop maps put the deepest drop of both rails. The grid at the head has M5 and M6 straps at half pitch and M7 at twice its density over the whole core; a probe on run 17's placement with its sign-off power put the worst clock-tree buffer at 10.7 mV with it, against 15.3 mV with run 17's grid, and no routed design has it yet;
 - the ready and valid outputs are a register gated by the synchronous clear, and they meet their budgets only after repair;
 - two mutants survive, above the bars, and neither changes anything that the specification defines at the ports: the clear value of `u_apply.product_first` reaches only `m_det_tdata` while `m_det_tvalid` is 0, where the interface leaves the data undefined, and a case match stuck at 1 in `u_qr_engine.issue_rotator` issues rotations whose results no later step reads (a per-cycle trace of every port in six tests showed no difference with valid data); the BIST's compare of the combining store (`u_bist.read_short`) is now caught by BIST runs with a stuck cell planted in one macro of each kind, and `u_bist.op_write` stuck at 1 by counting each macro's BIST reads and writes;
