@@ -71,7 +71,7 @@ Closed:
 - scan stitching into 17 chains with port buffers and gated `scan_out`, checked on the stitched design;
 - the outline of the requirements (51.94%, 1.600 : 1), held by the utilization check; the floorplan and grid reviewed at that outline (`doc/design_review.rst`, P1 to P8);
 - static IR at the workload's power on the new outline and bump grid, both rails within 2.4% on run 17's routed design;
-- the hand-off views (`make views`: GDS, LEF abstract, Liberty at SS and FF each written in a session of its own, netlist, SPEF, SDC of both modes), each read back by `make views-check`, which passed on run 17's routed design, and `make views-check-faults`, whose six planted faults all failed the read there;
+- the hand-off views (`make views`: GDS, LEF abstract, Liberty at SS and FF each written in a session of its own, netlist, SPEF, SDC of both modes), each read back by `make views-check`, which passed on run 17's routed design and on run 23's finished design, and `make views-check-faults`, whose six planted faults all failed the read there;
 - the sign-off configuration for the whole run and `make signoff`, with the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case.
 
 Open:
