@@ -12,7 +12,7 @@ The block stands on the outline of the requirements: a core of 297.216 x 185.760
 It is not signed off: run 23 is the first design on this outline through its ECO stage, and it has not been through `make signoff`.
 Run 21 (`runs/21-clock-cells-spread.rst`) took run 20's placement through the clock-tree stage of commit 4be606f, which spreads clock cells out of the macro channels and out of piles, and on through the global route (no overflow; setup -19.32 ps and hold -11.71 ps at FF after repair) and the detailed route (commit 4be606f for the flow), which left 685 violations after five repair passes (run 20: 2,563 after two), 451 of them in one strip at the south mouth of the channel between `u_fstore1` and `u_fstore2`; its routed design reads setup -44.44 ps and hold -16.92 ps at FF on the flow's extraction, before its ECO, whose route was stopped in its second repair pass at 1,793 violations.
 Run 22 (`runs/22-channel-mouth-limit.rst`) placed run 20's floorplan again with a density limit on the zones at the macro channels' open ends (commit e735be8; that zone at the factor store's mouth went from 49% to 20% under cells) and reached the global route with the tree of commit 4aca466: no overflow, setup -16.95 ps, and hold -128.39 ps (at SS; -105.01 ps at FF) on one shift path into `u_qr_engine/chain_factor[968]_reg` that the repair could not mend, whose leaf buffer the tree stage had moved out of the channel where its registers stand, 91.5 um outside their box; it was not routed.
-Run 23 (`runs/23-channel-leaf-buffers.rst`) took run 22's placement through the tree stage of commit ca8bcc4, which keeps leaf buffers in the macro channels (at most 4 in a 10 x 10 um bin), and reached the global route with no overflow, setup -11.23 ps (TNS -0.035 ns) and hold +2.09 ps after repair. Its detailed route (1.6 hours on 14 threads) left 16 violations after five repair passes, none in run 21's strip at the south mouth of the factor store's channel, and its routed design reads setup -50.47 ps and hold -13.00 ps (at SS; -3.83 ps at FF) on the flow's extraction. Its ECO stage (1.4 hours) rerouted 207 nets to no violation, and left setup -63.24 ps at SS (TNS -0.313 ns) on six registers of `u_qr_engine/u_rotator/multiplicand` and hold +0.08 ps on the flow's extraction. Its finished design went through the GDS, the views (`make views-check` passes) and `signoff run --only timing`, which gave `SIGNOFF PARTIAL` with parasitics, corners, sdc, constrained and exceptions passing and slack (that setup miss; hold met everywhere), clocks (port skew and clock slew) and electrical (data slew) open; `make signoff` has not been run on it.
+Run 23 (`runs/23-channel-leaf-buffers.rst`) took run 22's placement through the tree stage of commit ca8bcc4, which keeps leaf buffers in the macro channels (at most 4 in a 10 x 10 um bin), and reached the global route with no overflow, setup -11.23 ps (TNS -0.035 ns) and hold +2.09 ps after repair. Its detailed route (1.6 hours on 14 threads) left 16 violations after five repair passes, none in run 21's strip at the south mouth of the factor store's channel, and its routed design reads setup -50.47 ps and hold -13.00 ps (at SS; -3.83 ps at FF) on the flow's extraction. Its ECO stage (1.4 hours) rerouted 207 nets to no violation, and left setup -63.24 ps at SS (TNS -0.313 ns), -25 to -63 ps on six registers of `u_qr_engine/u_rotator/multiplicand` and within -5 ps elsewhere, and hold +0.08 ps on the flow's extraction. Its finished design went through the GDS, the views (`make views-check` passes) and `signoff run --only timing`, which gave `SIGNOFF PARTIAL` with parasitics, corners, sdc, constrained and exceptions passing and slack (that setup miss; hold met everywhere), clocks (port skew and clock slew) and electrical (data slew) open; `make signoff` has not been run on it.
 Run 20 (`runs/20-interface-mends-dense-grid.rst`) took the RTL and flow of commit 0cc80f9, with the TAP, BIST and APB mends, the denser grid and the clock cells moved out of the macro channels, from an empty build folder to the global route (no overflow; setup -8.37 ps and hold +2.44 ps at FF after repair). Its detailed route converged far more slowly than run 18's (2,563 violations after two repair passes, against 425) and was stopped in its third repair pass, so run 20 has no routed design.
 Run 18 (`runs/18-wide-channel-and-windows.rst`) took the flow of commit d1babcc, with the 27.6 um combining-store channel, from an empty build folder through the detailed route, which left 245 violations, all in two clusters of clock gates and tree roots in the factor store's channel (P9); its ECO stage was still in its repair passes (249 violations after four) when it was stopped, so run 18 has no sign-off.
 Run 17 (`runs/17-outline-at-52.rst`) took the same outline with the flow of commit 88062b1 through the detailed route; its ECO stage was stopped after six repair passes, at 27 violations.
