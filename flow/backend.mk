@@ -11,7 +11,7 @@ export ROUTE_SETUP_FLOOR ROUTE_REPAIR_PASSES ECO_REPAIR_PASSES
 STAGE = $(call TIME,$(1)) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2) > $(BUILD)/logs/$(1).out 2>&1 \
   || (grep -E '^Error|ERROR' $(BUILD)/logs/$(1).out; exit 1)
 
-.PHONY: stitch cts cts-repair groute route eco finish gds views views-check views-check-faults clock-tree
+.PHONY: stitch cts cts-repair groute route eco eco2 finish gds views views-check views-check-faults clock-tree
 
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
@@ -19,6 +19,7 @@ cts-repair: $(BUILD)/cts_repaired.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+eco2: $(BUILD)/eco2.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
@@ -45,28 +46,47 @@ $(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/route_steps.tcl flo
 	env ROUTE_STEP=detail $(call STAGE,route,flow/route.tcl)
 
 # the last setup and hold misses are repaired on the extracted routed design: the repairs are found on
-# a copy without wires and made on the routed database, where only the nets that they change are routed again
+# a copy without wires and made on the routed database, where only the nets that they change are routed
+# again. A second round starts from the first one's extracted result, splits the clock nets that reach
+# round a macro (flow/split_clock_nets.tcl), and repairs with margins for the difference between the
+# placement estimates of its edits and their routes: run 23's first round met setup on those estimates
+# and read -63 ps once routed
+ECO_ROUND1 := ECO_FROM=routed ECO_TO=eco ECO_EDITS=$(BUILD)/eco_edits.tcl ECO_CLOCK_SLEW=0 ECO_SLEW_MARGIN=0 ECO_SETUP_MARGIN=0
+ECO_ROUND2 := ECO_FROM=eco ECO_TO=eco2 ECO_EDITS=$(BUILD)/eco2_edits.tcl ECO_CLOCK_SLEW=55 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15
+
 $(BUILD)/eco_edits.tcl: $(BUILD)/routed.odb flow/eco_plan.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	rm -f $(BUILD)/eco_reroute.txt
-	$(call STAGE,eco_plan,flow/eco_plan.tcl)
+	env $(ECO_ROUND1) $(call STAGE,eco_plan,flow/eco_plan.tcl)
 
-# When the router stops with DRT-1231 on a pin, the pin is listed in eco_reroute.txt, its net is routed
+$(BUILD)/eco2_edits.tcl: $(BUILD)/eco.odb flow/eco_plan.tcl flow/split_clock_nets.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
+	rm -f $(BUILD)/eco2_reroute.txt
+	env $(ECO_ROUND2) $(call STAGE,eco2_plan,flow/eco_plan.tcl)
+
+# When the router stops with DRT-1231 on a pin, the pin is listed in ROUND_reroute.txt, its net is routed
 # again in the next attempt (flow/eco.tcl), and each attempt's log is kept; at most ECO_ATTEMPTS attempts.
 # The list belongs to one plan, so a new plan starts it empty
 ECO_ATTEMPTS ?= 6
+define ECO_ROUTE
+for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+  if env $(2) $(call TIME,$(1)) $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/eco.tcl > $(BUILD)/logs/$(1).out 2>&1; then exit 0; fi; \
+  cp $(BUILD)/logs/$(1).log $(BUILD)/logs/$(1)_attempt$$attempt.log; \
+  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/logs/$(1).out | head -1); \
+  if [ -z "$$pin" ]; then grep -E '^Error|ERROR' $(BUILD)/logs/$(1).out; exit 1; fi; \
+  if grep -qxF "$$pin" $(BUILD)/$(1)_reroute.txt 2>/dev/null; then echo "$(1): DRT-1231 again at $$pin"; exit 1; fi; \
+  echo "$(1): attempt $$attempt stopped with DRT-1231 at $$pin"; echo "$$pin" >> $(BUILD)/$(1)_reroute.txt; \
+done; echo "$(1): no attempt of $(ECO_ATTEMPTS) ended"; exit 1
+endef
+
 $(BUILD)/eco.odb: private OPENROAD := openroad -no_init -exit -threads 14
 $(BUILD)/eco.odb: $(BUILD)/eco_edits.tcl flow/eco.tcl flow/route_steps.tcl flow/routing_layers.tcl $(CORNER_KIT)
-	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-	  if $(call TIME,eco) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > $(BUILD)/logs/eco.out 2>&1; then exit 0; fi; \
-	  cp $(BUILD)/logs/eco.log $(BUILD)/logs/eco_attempt$$attempt.log; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/logs/eco.out | head -1); \
-	  if [ -z "$$pin" ]; then grep -E '^Error|ERROR' $(BUILD)/logs/eco.out; exit 1; fi; \
-	  if grep -qxF "$$pin" $(BUILD)/eco_reroute.txt 2>/dev/null; then echo "eco: DRT-1231 again at $$pin"; exit 1; fi; \
-	  echo "eco: attempt $$attempt stopped with DRT-1231 at $$pin"; echo "$$pin" >> $(BUILD)/eco_reroute.txt; \
-	done; echo "eco: no attempt of $(ECO_ATTEMPTS) ended"; exit 1
+	$(call ECO_ROUTE,eco,$(ECO_ROUND1))
+
+$(BUILD)/eco2.odb: private OPENROAD := openroad -no_init -exit -threads 14
+$(BUILD)/eco2.odb: $(BUILD)/eco2_edits.tcl flow/eco.tcl flow/route_steps.tcl flow/routing_layers.tcl $(CORNER_KIT)
+	$(call ECO_ROUTE,eco2,$(ECO_ROUND2))
 
 # the layout picture needs the viewer, which draws offscreen
-$(BUILD)/final.odb: $(BUILD)/eco.odb flow/finish.tcl $(CORNER_KIT)
+$(BUILD)/final.odb: $(BUILD)/eco2.odb flow/finish.tcl $(CORNER_KIT)
 	QT_QPA_PLATFORM=offscreen $(call STAGE,finish,-gui flow/finish.tcl)
 
 # the technology file's LEF paths count from the DEF's folder, so the GDS is streamed from there

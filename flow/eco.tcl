@@ -4,8 +4,10 @@ source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/constraints.tcl
 
 set out $::env(OUT)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
 set reports $out/reports
-read_db $out/routed.odb
+read_db $out/$from.odb
 set_parasitics
 source [file dirname [info script]]/routing_layers.tcl
 set block [ord::get_db_block]
@@ -27,8 +29,8 @@ proc eco_find {name} {
   }
   return $inst
 }
-proc eco_net {name} {
-  odb::dbNet_create $::block $name
+proc eco_net {name {type SIGNAL}} {
+  [odb::dbNet_create $::block $name] setSigType $type
 }
 proc eco_cell {name master} {
   odb::dbInst_create $::block [$::db findMaster $master] $name
@@ -39,9 +41,16 @@ proc eco_swap {name old_master master} {
     error "eco: $name is [[$inst getMaster] getName], not $old_master"
   }
   $inst swapMaster [$::db findMaster $master]
-  foreach iterm [$inst getITerms] {
-    eco_touch [$iterm getNet]
+  # the threshold-voltage flavours of a cell share its layout, so their wires stay
+  if {[eco_footprint $old_master] ne [eco_footprint $master]} {
+    foreach iterm [$inst getITerms] {
+      eco_touch [$iterm getNet]
+    }
   }
+}
+proc eco_footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+  return $footprint
 }
 proc eco_place {name x y orient} {
   set inst [eco_find $name]
@@ -78,14 +87,14 @@ proc eco_remove {name} {
 
 remove_fillers
 global_route -start_incremental
-source $out/eco_edits.tcl
+source $::env(ECO_EDITS)
 
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the edits did not
 # touch, although the pin has one in a pin access run on the same database. The remedy is to route
-# that net again too: the stage's recipe (flow/backend.mk) lists each such pin in eco_reroute.txt and
+# that net again too: the stage's recipe (flow/backend.mk) lists each such pin in ${to}_reroute.txt and
 # starts the stage again, and the nets of the listed pins lose their wires here
-if {[file exists $out/eco_reroute.txt]} {
-  set handle [open $out/eco_reroute.txt]
+if {[file exists $out/${to}_reroute.txt]} {
+  set handle [open $out/${to}_reroute.txt]
   foreach pin [split [string trim [read $handle]] "\n"] {
     set slash [string last / $pin]
     set inst [eco_find [string range $pin 0 [expr {$slash - 1}]]]
@@ -105,7 +114,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$to.rpt
 check_placement -verbose
 
 global_connect
@@ -118,7 +127,7 @@ global_connect
 # that a violation on one window's edge lies inside the next, and doubles the cost of shapes and
 # violations from round to round (flow/route_steps.tcl). ECO_REPAIR_PASSES bounds their number; the
 # route stops at zero.
-detailed_route -output_drc $reports/eco_drc.rpt -single_step_dr -verbose 1
+detailed_route -output_drc $reports/${to}_drc.rpt -single_step_dr -verbose 1
 # window 14 gcells (flow/route.tcl), 3 maze passes, shape cost 8, no violation cost, fixed-shape cost 8,
 # cost decay 0.95, ripup mode 3 (nets without wires only), along the guides.
 # A pin whose one access point lies across a window's edge stops the pass with DRT-1231 (run 17: four
@@ -133,12 +142,12 @@ drt::step_end
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
-write_db $out/eco.odb
+write_db $out/$to.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-read_routed_parasitics $out/eco.spef
+write_spef $out/$to.spef
+read_routed_parasitics $out/$to.spef
 free_scan_enable
-report_stage "eco"
+report_stage $to
 report_check_types -max_slew -max_capacitance -max_fanout
