@@ -158,6 +158,12 @@ ci: model-test unit-test
 .PHONY: signoff signoff-run
 
 # the own checks run after signoff, and even when it fails, since two of them read its ir results
+# and ask whether that run read this database: signoff records only the files inside the checkout
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter /%,$(BUILD)),)
+$(error make signoff: BUILD must be a path inside the checkout, such as build/$(DESIGN), not $(BUILD))
+endif
+endif
 signoff: gds views views-check clock-tree $(BUILD)/bumps.toml
 	$(MAKE) -j1 -k signoff-run own-checks own-check-faults bist-netlist SIGNOFF_OUT=build/signoff/$(DESIGN)
 

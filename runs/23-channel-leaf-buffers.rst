@@ -138,3 +138,39 @@ A probe of the two clock nets named there, on the ECO's database, found each lea
 ``u_qr_engine/chain_factor[514]_reg`` hangs on a leaf buffer at x 106.2, y 184.1 um, in the channel between ``u_fstore0`` and ``u_fstore1``, whose five registers stand from x 109.1 to 139.9 um, in that channel and in the next one, with ``u_fstore1`` between them.
 ``u_qr_engine/chain_factor[968]_reg`` stands at x 167.5 um, east of ``u_fstore2``, while its leaf buffer ``clkspread_77`` and its other four registers stand in the channel west of it.
 The builder clusters registers by distance, and the stage splits a leaf net by the span of its registers only, not by the macros between them; nets that cross a macro are the next change to the tree stage.
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` then judged the finished design with every check in both modes, 8 jobs (about 70 minutes for ``signoff run``, and 25 more for the project's own checks and memory BIST on the final netlist).
+It gave ``SIGNOFF FAIL`` with 24 checks passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - 0 opens of 115,481 signal nets, 0 shorts, 0 rule violations; failed only because the pending row of run 17's route still stood
+   * - drc
+     - the deck's 258 rules on 124 of the 620 windows, no marker outside the classes that stock blocks break; failed only on the stale pending row
+   * - lvs
+     - 0 shorts, 0 opens of 115,483 nets, every well tapped, every port labelled; failed only on the stale pending row
+   * - ir
+     - VDD 0.85% (5.36 mV at ``u_cstore3/u_macro``), VSS 0.97% (6.13 mV at ``output1272``), against 2.4%
+   * - power
+     - 109.8 mW at SS over the workload's window
+   * - bench, gatesim, equiv, rtl, crossings, coverage, mutants, faults
+     - pass, the bench on the RTL and on both netlists with the TAP, BIST and APB mends
+   * - slack, clocks, electrical
+     - open, with the figures of the timing sign-off above
+   * - size
+     - 95,328 cells, buffers and ties aside, against at most 147,000
+
+Of the project's own checks, the four-state simulation, the scan shift through all 17 chains, the SLVT share (1,759 of 113,189 cells, 1.6%) and the starting utilization (51.93%) passed, each planted fault failed its check, and memory BIST passed on the final netlist, alone and beside traffic, and reported the planted stuck bit.
+The IR margin and clock-tree drop checks stopped, because they ask whether the sign-off run read this database, and ``signoff`` records only files inside the checkout, while this run had been started with an absolute build path under ``/var/cache``.
+Both were then run by hand on the same run's ``ir`` folder, without that question: the IR margin passed with VSS at 1.215% at 1.25 times the power (limit 3%), and the clock-tree drop passed with 11.79 mV, 1.87% of 0.63 V, at ``wire15602`` (VDD drop 4.61 mV, VSS rise 7.19 mV; limit 2%).
+Run 17's grid had read 2.65%, so the denser M5, M6 and M7 straps brought the clock-tree drop under its limit.
+``make signoff`` now refuses a build path outside the checkout.
+
+The pending rows for routing, drc, lvs and the clock-tree drop were removed, and those for slack, electrical and clocks now name this run.

@@ -213,10 +213,10 @@ Runs
      - 30,283 with the macros, at global route
    * - 23 leaf buffers kept in the macro channels
      - ca8bcc4, on run 22's placement
-     - ECO stage; the finish stage followed, and sign-off has not been run
-     - -11.23 at global route, -50.47 after the detailed route and -63.24 after the ECO (flow's extraction)
+     - sign-off (``make signoff``): SIGNOFF FAIL, open on slack, clocks and electrical; routing, drc and lvs clean
+     - -11.23 at global route, -50.47 after the detailed route and -63.24 after the ECO (flow's extraction and sign-off)
      - -0.035 at global route, -0.219 after the detailed route, -0.313 after the ECO
      - +2.09 at global route, -13.00 after the detailed route (at SS; -3.83 at FF), +0.08 after the ECO
      - 0
-     - 16 router violations after the detailed route (1.6 hours), none in run 21's strip; 0 after the ECO's route
+     - 16 router violations after the detailed route (1.6 hours), none in run 21's strip; 0 after the ECO's route; sign-off's deck clean on its 124 windows
      - 30,259 with the macros, at global route
