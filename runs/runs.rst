@@ -220,3 +220,12 @@ Runs
      - 0
      - 16 router violations after the detailed route (1.6 hours), none in run 21's strip; 0 after the ECO's route; sign-off's deck clean on its 124 windows
      - 30,259 with the macros, at global route
+   * - 24 second ECO round on run 23
+     - f3e8f7f, on run 23's ECO result
+     - second ECO round's route, stopped after 19 repair passes
+     - not extracted
+     -
+     -
+     -
+     - 7,474 router violations after the pass over the die, 160 after 19 repair passes (3 hours), mostly on M5 and M6
+     - not routed to the end
