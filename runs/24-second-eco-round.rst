@@ -45,6 +45,7 @@ Cause
 A probe of the edit list on ``eco.odb`` found that 21 of the 53 new buffers on existing nets stand on the far side of a macro from the driver of their input net, and that the new buffers stand a median 75.8 um (at most 152.4 um) from that driver.
 The split does not take the clock off the macro: the far registers still take it from the same parent net, whose wire now reaches across instead, on M5 and M6 over the macro, where the 512-bit crossing bus has its tracks.
 This is read from the edit list and the layer table, not from the violations' places.
+A second probe, on run 23's final design, found that 57 of the 159 clock gates that drive registers have registers on both sides of a macro (40 in ``u_qr_engine``, 12 in ``u_backsub`` and 5 in ``u_apply``), counting a macro when registers of the gate stand west and east of it within its height.
 
 Result
 ------
