@@ -56,5 +56,5 @@ Registers of one gated group stand on both sides of a factor-store macro, so the
 
 A probe of the tree stage on run 22's placement (not in the flow) gave each side of a macro its own copy of such a clock gate before the tree was built, with the same clock, enable and test enable: 90 gates took 264 copies.
 It made the tree worse, not better: 2,002 delay buffers ahead of early branches against 1,309, the latest register at 888.8 ps against 716.9 at the stage's end, setup skew 408.6 ps against 287.3, hold before repair -243.7 ps against -127.2, and 116 clock nets across a macro in ``cts.odb`` against 82.
-The stage sends every clock cell but the leaf buffers out of the channels, so the copies stood beyond the macros' ends again, and the builder balanced three times as many gated branches.
-So the crossings follow from keeping clock gates out of the channels, and a tree that lets each channel's gates stay in it, at a bounded density, is the next trial.
+The stage sends every clock cell but the leaf buffers out of the channels, and its first pass moved 995 clock cells out of channels and full bins, against 261, so the copies did not stay beside their registers, while the builder balanced far more gated branches.
+This suggests that the crossings follow from keeping clock gates out of the channels; a tree that lets each channel's gates stay in it, at a bounded density, is the next trial, and has not been run.
