@@ -57,4 +57,7 @@ Registers of one gated group stand on both sides of a factor-store macro, so the
 A probe of the tree stage on run 22's placement (not in the flow) gave each side of a macro its own copy of such a clock gate before the tree was built, with the same clock, enable and test enable: 90 gates took 264 copies.
 It made the tree worse, not better: 2,002 delay buffers ahead of early branches against 1,309, the latest register at 888.8 ps against 716.9 at the stage's end, setup skew 408.6 ps against 287.3, hold before repair -243.7 ps against -127.2, and 116 clock nets across a macro in ``cts.odb`` against 82.
 The stage sends every clock cell but the leaf buffers out of the channels, and its first pass moved 995 clock cells out of channels and full bins, against 261, so the copies did not stay beside their registers, while the builder balanced far more gated branches.
-This suggests that the crossings follow from keeping clock gates out of the channels; a tree that lets each channel's gates stay in it, at a bounded density, is the next trial, and has not been run.
+A second probe let clock gates stay in the channels under the leaf buffers' limit of 4 in a 10 x 10 um bin.
+Only 31 clock gates then stood in the channels at the stage's end, against 22, and 82 clock nets still reached across a macro, so the gates' places come mostly from global placement, not from the tree stage.
+That probe's tree reached its latest register at 592.5 ps against 716.9, with setup skew 286.4 ps against 287.3, 1,631 delay buffers against 1,309, and setup -199.9 ps and hold -110.9 ps before repair against -214.5 and -127.2.
+Neither probe was routed. Keeping a gated group's registers on one side of a macro is a matter for placement, and has not been tried.
