@@ -47,12 +47,15 @@ $(BUILD)/routed.odb: $(BUILD)/groute.odb flow/route.tcl flow/route_steps.tcl flo
 
 # the last setup and hold misses are repaired on the extracted routed design: the repairs are found on
 # a copy without wires and made on the routed database, where only the nets that they change are routed
-# again. A second round, which the finish stage does not wait for, starts from the first one's extracted
-# result, splits the clock nets that reach round a macro (flow/split_clock_nets.tcl), and repairs with
-# margins for the difference between the placement estimates of its edits and their routes. On run 23
-# its route was stopped after 19 repair passes at 160 violations, most of them on M5 and M6
+# again. A second round starts from the first one's extracted result and repairs with margins for the
+# difference between the placement estimates of its edits and their routes. It can also split the clock
+# nets that reach round a macro (flow/split_clock_nets.tcl, ECO_CLOCK_SLEW in ps, 0 for none), but on
+# run 23 that moved the crossings to the parent nets, and the route stalled at 160 violations on M5 and
+# M6 (run 24). The finish stage takes the first round's result unless FINISH_FROM=eco2
 ECO_ROUND1 := ECO_FROM=routed ECO_TO=eco ECO_EDITS=$(BUILD)/eco_edits.tcl ECO_CLOCK_SLEW=0 ECO_SLEW_MARGIN=0 ECO_SETUP_MARGIN=0
-ECO_ROUND2 := ECO_FROM=eco ECO_TO=eco2 ECO_EDITS=$(BUILD)/eco2_edits.tcl ECO_CLOCK_SLEW=55 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15
+ECO_ROUND2 := ECO_FROM=eco ECO_TO=eco2 ECO_EDITS=$(BUILD)/eco2_edits.tcl ECO_CLOCK_SLEW=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15
+FINISH_FROM ?= eco
+export FINISH_FROM
 
 $(BUILD)/eco_edits.tcl: $(BUILD)/routed.odb flow/eco_plan.tcl flow/mend_hold.tcl flow/routing_layers.tcl $(CORNER_KIT)
 	rm -f $(BUILD)/eco_reroute.txt
@@ -86,7 +89,7 @@ $(BUILD)/eco2.odb: $(BUILD)/eco2_edits.tcl flow/eco.tcl flow/route_steps.tcl flo
 	$(call ECO_ROUTE,eco2,$(ECO_ROUND2))
 
 # the layout picture needs the viewer, which draws offscreen
-$(BUILD)/final.odb: $(BUILD)/eco.odb flow/finish.tcl $(CORNER_KIT)
+$(BUILD)/final.odb: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(CORNER_KIT)
 	QT_QPA_PLATFORM=offscreen $(call STAGE,finish,-gui flow/finish.tcl)
 
 # the technology file's LEF paths count from the DEF's folder, so the GDS is streamed from there

@@ -3,7 +3,7 @@ source [file dirname [info script]]/constraints.tcl
 
 set out $::env(OUT)
 set reports $out/reports
-read_db $out/eco.odb
+read_db $out/$::env(FINISH_FROM).odb
 set block [ord::get_db_block]
 
 # fill goes in after routing, because the router's memory grows with every instance; the fillers carry no
