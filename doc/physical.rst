@@ -735,9 +735,9 @@ In run 17 the ECO's route stopped four times so, each at another pin on a net wi
 From its second repair pass on, the router works along the guides of the nets in violation on about two cores, and each pass takes 8 to 13 minutes however few violations are left, so the repair passes stop after a round of seven without a new lowest count, or after ``ECO_REPAIR_PASSES`` (42).
 The stage then extracts ``eco.spef`` and reports timing and slew on it.
 
-A second round (``make eco2``), which the finish stage does not wait for, runs both scripts again on ``eco.odb`` and ``eco.spef`` and writes ``eco2_edits.tcl``, ``eco2.odb`` and ``eco2.spef``.
+A second round (``make eco2``) runs both scripts again on ``eco.odb`` and ``eco.spef`` and writes ``eco2_edits.tcl``, ``eco2.odb`` and ``eco2.spef``; the finish stage takes its result with ``FINISH_FROM=eco2``, and the first round's otherwise.
 Run 23's first round met setup on the placement estimates of its edits and read -63.2 ps once they were routed, with 14 pins over the slew limit and 31 register clock pins over 60 ps of clock slew at TT.
-So the second round repairs slew with a margin of 10% and setup with a margin of 15 ps, and before those repairs it splits clock nets (``flow/split_clock_nets.tcl``).
+So the second round repairs slew with a margin of 10% and setup with a margin of 15 ps, and before those repairs it can split clock nets (``flow/split_clock_nets.tcl``, with ``ECO_CLOCK_SLEW`` above 0; by default it does not).
 A clock net driven by a buffer is split when one of its registers has more than 55 ps of slew at SS on the extracted wires, or one of its clock cells more than 110 ps.
 A second buffer of the same size, fed from the same net as the first, takes the sinks beyond the widest gap between them, and a gap that holds a macro is taken first, so that neither buffer drives across it.
 On run 23's ECO result 55 nets were split, 39 of them at a macro (a first try that held every clock pin to 55 ps split 103).
@@ -746,7 +746,7 @@ A swap between the threshold-voltage flavours of a cell leaves its wires as they
 On run 23 the second round's route left 160 violations after 19 repair passes and 3 hours, most of them on M5 and M6, and was stopped (``runs/24-second-eco-round.rst``).
 A split does not take the clock off a macro: the far registers still take it from the same parent net, whose wire then reaches across the macro instead, over the tracks of the crossing bus.
 
-``flow/finish.tcl`` reads ``eco.odb``, fills every gap, connects the supplies, and stops unless every site of every row is taken.
+``flow/finish.tcl`` reads ``eco.odb`` (or ``eco2.odb``), fills every gap, connects the supplies, and stops unless every site of every row is taken.
 It writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without fill, decap and tap cells, extracts ``final.spef``, and reports timing at both corners.
 It runs in the viewer, offscreen, and saves ``reports/final.png`` without the supply nets and M8 and M9.
 The GDS is streamed by KLayout from the build folder with the platform's layer map, in a technology file whose LEF paths count from that folder, and the kit's cell GDS is merged in with the cells kept as instances.

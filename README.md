@@ -13,8 +13,8 @@ It is not signed off.
 The figures below are from run 23 (`runs/23-channel-leaf-buffers.rst`): the RTL of commit 0cc80f9 with the TAP, BIST and APB mends, placed by the flow of commit e735be8 and taken from the clock-tree stage on by the flow of commit ca8bcc4, through the detailed route, one ECO round, the finish stage, the GDS and the views, and then through `make signoff RECORD=1` (the scripts and sign-off configuration of commit 79c0434; `runs/signoff.csv`).
 That run gave `SIGNOFF FAIL` with 24 checks passing: routing, drc and lvs found nothing and failed only on pending rows from run 17 that no longer applied, which are now removed, and slack, clocks and electrical stay open on the misses below.
 Earlier runs and the causes that each one found are in `runs/runs.rst`.
-The flow at the head is run 23's, with two changes to its ECO scripts: a cell whose threshold-voltage flavour alone changes keeps its wires, and a second, optional ECO round (`make eco2`) can follow the first.
-Run 24 (`runs/24-second-eco-round.rst`) ran that round on run 23, and its route was stopped at 160 violations after 19 repair passes, so run 23 stays the design here.
+The flow at the head is run 23's, with two changes to its ECO scripts: a cell whose threshold-voltage flavour alone changes keeps its wires, and a second, optional ECO round (`make eco2`, taken by the finish stage with `FINISH_FROM=eco2`) can follow the first.
+Run 24 (`runs/24-second-eco-round.rst`) ran that round on run 23 with clock nets split as well, and its route was stopped at 160 violations after 19 repair passes, so run 23 stays the design here; the round now splits no clock net by default.
 The picture is run 23's design after its ECO, with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels and 256 colours with ImageMagick): the factor store and the combining store stand at the north edge, the sample buffer at the south edge, and the crossing bus runs east to west over the macros on M6.
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV. Figures that rest on the macros' typical placeholder views are estimates.
 
