@@ -104,7 +104,7 @@ Bench runs are named by their plusargs.
      - The combining store's 14 um channel served 2,084 pins on every M4 track of four 46.8 um edges, against 1,952 M4 tracks in the channel, and about 434 vertical tracks left its south mouth for 1,024 read bits. A capture flop for every read bit needed 149 um2 of cells where the rows in front of one data group held 122 um2.
      - serious
      - The two columns stand at x 154 and 235 of the reference core, so the channel is 27.6 um wide. F2's back then lies 14.7 um from W0 and W2.
-     - a trial of the floorplan stage with that change (W0 and W2 at x 180.954 um); in the flow since run 17, and no placed or routed design has it yet
+     - a trial of the floorplan stage with that change (W0 and W2 at x 180.954 um); in the flow since run 17; run 23's routed design has it, and sign-off's routing, DRC and LVS checks pass on it
    * - P2
      - 512 crossing-bus tracks on M6 must be clear across the whole width. Outside the band 1,737 M6 tracks are free after the straps, but the combining store's pin groups take 750 of the northern ones for their escape over the macros.
      - minor
@@ -114,12 +114,12 @@ Bench runs are named by their plusargs.
      - The bumps' outer rows lie 20 um inside the north and south edges and the outer columns 26 um inside the west and east edges. The model gave 0.8 to 0.9% under the north-edge macros, at most 0.7% at the east edge, and 1.7 to 1.9% per rail at the corners that lack a bump of their own rail, against 2.4%.
      - minor
      - None for the per-rail target. The outline had never had an IR run, so one is required on the placed design of the 52% outline before routing.
-     - ``make ir`` on the placed design (estimated activity, 377 mW: VDD 5.97%, VSS 7.21%, against 6.74% and 7.83% for run 14's outline on the same estimate); signoff's IR check on a routed design is still to run
+     - ``make ir`` on the placed design (estimated activity, 377 mW: VDD 5.97%, VSS 7.21%, against 6.74% and 7.83% for run 14's outline on the same estimate); signoff's IR check on run 23's finished design: VDD 0.85%, VSS 0.97% at the workload's 109.8 mW
    * - P4
      - The QR band is 5,942 um2 for 6,401 um2 of QR engine, so a region that held the rotator and boundary unit (4,602 um2) in it would start at 77.5%. The clock-tree limit of 2% at 1.25 times the power is VDD drop plus VSS rise, and in the model it fails over about a third of the free area, in the band, the back-substitution and the north-west corner.
      - serious
      - The arithmetic is not fenced. Run 17 showed that the deepest drop lay in the east, not under the arithmetic, so M5 and M6 straps run at half pitch and M7 at twice its density over the whole core (Physical design, Power grid). In run 20 that grid made the route's first pass 19% longer in violations and 24% in time than run 18's grid on the same placement, so a grid that also routes is still open.
-     - ``make check-clock-drop`` on sign-off's IR results; open, see ``signoff/pending``. On run 17's routed design the check fails at 2.65%, at a leaf buffer near the east edge, and the drop maps put the deepest drop of both rails over the apply lanes, the combining store and the sample buffers, while the rotator and the boundary unit were placed in the north-west and the south (Physical design, Static IR drop). A probe on run 17's placement read 10.7 mV at the worst buffer with the denser grid, against 15.3 mV
+     - ``scripts/clock_tree_drop.py`` on sign-off's IR results: 1.87% on run 23's finished design with the denser grid, at ``wire15602``, run by hand on that run's ``ir`` folder (``runs/23-channel-leaf-buffers.rst``). On run 17's routed design the check failed at 2.65%, at a leaf buffer near the east edge, and the drop maps put the deepest drop of both rails over the apply lanes, the combining store and the sample buffers, while the rotator and the boundary unit were placed in the north-west and the south (Physical design, Static IR drop). A probe on run 17's placement read 10.7 mV at the worst buffer with the denser grid, against 15.3 mV
    * - P5
      - The crossing-bus stages' regions cover the west and east strips over the whole height, which would leave the estimate ingress 118% dense if the regions were exclusive.
      - none
@@ -139,9 +139,9 @@ Bench runs are named by their plusargs.
      - The M8 and M9 straps (1.6 um at 5.2 um) leave exactly the kit's 1.0 um minimum spacing for wide metal.
      - minor
      - The spacing is stated as 1.0 um, so that a change of width is seen to break it.
-     - signoff's DRC, which passed on run 15
+     - signoff's DRC, which passed on runs 15 and 23
    * - P9
      - The QR engine's clock gates sit near the middle of the engine, which is the 14 um channel between the factor-store columns ``u_fstore1`` and ``u_fstore2``, and the tree builder puts each gated clock's root buffer beside its gate. In run 18 about 80 BUFx12 roots and 35 gates stood in two boxes of that channel, and all 245 violations left by the detailed route lay there.
      - serious
      - The tree stage moves every clock cell but the leaf buffers out of the channels under 20 um between two macros, keeps at most 4 leaf buffers in a 10 x 10 um bin of a channel and at most 24 clock cells in any other bin, and moves each cell that goes to the nearest bin with room, weighing the wires from its driver and to its sinks, from the root down. The leaf buffers stay because the QR engine's registers stand in the channels (run 23). Runs 19 and 20 only moved the channels' cells to the open end, where they piled up (152 in one bin at run 20's tree, and eight times the mean density of violations in the first pass of its detailed route). At run 21's global route the channel held 45 clock cells (run 20: 150), the box at its south mouth 157 (278), and no bin more than 55 (106); the tree's setup skew rose to 296.1 ps (249.0). Run 21's detailed route still left 451 of its 685 violations in a strip at the channel's south mouth, in rows 55 to 88% full; placement now limits the density there (``doc/physical.rst``, Flow), and run 23 is the first detailed route with that limit.
-     - the detailed route's violation report of each run
+     - the detailed route's violation report of each run; run 23's route left 16 violations, none in the channel's mouth, and sign-off's routing check passed on its finished design
