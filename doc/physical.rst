@@ -241,37 +241,38 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The drop is judged at the workload's power by sign-off's ``ir`` check, fed at the bump pads, and at 1.25 times that power by ``make check-ir-margin`` and ``make check-clock-drop`` on the same run's results.
-The figures below are run 17's routed design after fill, without its ECO stage, whose cells the ECO would change by a few hundred; the ECO's cells are small against the grid, so the drop should move little, but that has not been measured.
+The figures below are run 23's finished design, with its ECO stage and fill, judged by ``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - At the workload's power (sign-off's ``ir``)
-     - At 1.25 times (``make check-ir-margin``)
-     - Worst clock-tree cell at 1.25 times (``make check-clock-drop``)
+     - At 1.25 times (``scripts/ir_margin.py``)
+     - Worst clock-tree cell at 1.25 times (``scripts/clock_tree_drop.py``)
    * - VDD
-     - 1.38%, 8.67 mV at the macro ``u_cstore0/u_macro`` (combining store); among standard cells 7.74 mV at the east edge (output buffers ``output949``, ``output953``)
-     - 1.72%
-     - 9.05 mV at ``clkdelay_14117157`` (a balancing buffer, top level, x 296.2 um)
+     - 0.85%, 5.36 mV at the macro ``u_cstore3/u_macro`` (combining store)
+     - 1.06%
+     - 6.36 mV at ``clkbuf_0_u_apply/g_lane[0].u_lane/accumulate_clk`` (x 276.6 um)
    * - VSS
-     - 1.40%, 8.82 mV at the macro ``u_sbuf1/u_macro`` (sample buffer)
-     - 1.75%
-     - 9.22 mV at ``clkbuf_leaf_116_clk_regs`` (top level, x 295.0 um)
+     - 0.97%, 6.13 mV at the output buffer ``output1272`` (x 179.6, y 179.3 um)
+     - 1.22%
+     - 7.19 mV at ``wire15602`` (x 209.1, y 8.6 um)
    * - both, at one clock-tree cell
      -
      -
-     - 16.73 mV, 2.65% of 0.63 V, at ``clkbuf_leaf_146_clk_regs`` (VDD drop 8.85 mV, VSS rise 7.87 mV), against 2%: fails
+     - 11.79 mV, 1.87% of 0.63 V, at ``wire15602`` (VDD drop 4.61 mV, VSS rise 7.19 mV), against 2%
 
-The figures are run 17's routed design at 110.28 mW (sign-off's ``power`` check, TT), judged in the diagnostic sign-off; the margin and clock-tree checks read a repeat of its ``ir`` check.
-The limits of 2.4% and 3% a rail hold; the clock-tree limit of 2% does not, as in run 15 (2.92%).
+The power is 109.8 mW at SS over the workload's window (sign-off's ``power`` check).
+The margin and clock-tree figures come from the two scripts run by hand on that run's ``ir`` folder, since under ``make`` they stopped on the run's absolute build path (``runs/23-channel-leaf-buffers.rst``).
+Every limit holds. Run 17, on the kit's grid with half-pitch straps over the QR band only, read 1.38% and 1.40% a rail and 2.65% at a clock-tree cell; the denser M5, M6 and M7 straps over the whole core brought the last under its limit.
 
 .. image:: drop_vdd.png
 
 .. image:: drop_vss.png
 
-The maps (``doc/drop_vdd.png``, ``doc/drop_vss.png``, drawn by ``scripts/drop_map.py`` from the voltage files of the ``ir`` check, black at 10 mV, macros in blue, bumps as dots) show the deepest drop in the east: over the apply lanes, between the two columns of the combining store and along the sample buffers, where the combining-store macros (4.5 mW each) and the lanes draw the most current per area and the outer bump column stands 25.8 um inside the east edge.
-The QR arithmetic, which the plan expected to draw the densest current, lies in the west and south (the rotator at x 8 to 79 and y 111 to 171 um of the core, the boundary unit at x 35 to 131 and y 9 to 48), and its drop is lower.
+The maps (``doc/drop_vdd.png``, ``doc/drop_vss.png``, drawn by ``scripts/drop_map.py`` from the voltage files of run 23's ``ir`` check, black at 10 mV, macros in blue, bumps as dots) show the deepest drop in the east: over the apply lanes, between the two columns of the combining store and along the sample buffers, where the combining-store macros (4.5 mW each) and the lanes draw the most current per area and the outer bump column stands 25.8 um inside the east edge.
+The west half, with the factor store and the QR engine around it, shows less drop, although the plan expected the QR arithmetic to draw the densest current.
 
 Supply budget
 ~~~~~~~~~~~~~
