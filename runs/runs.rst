@@ -229,3 +229,12 @@ Runs
      -
      - 7,474 router violations after the pass over the die, 160 after 19 repair passes (3 hours), mostly on M5 and M6
      - not routed to the end
+   * - 25 second ECO round with margins only, on run 23
+     - 454656b, on run 23's ECO result
+     - second ECO round (finish stage and sign-off not run)
+     - -60.00 after the round (flow's extraction)
+     - -0.293
+     - +0.02
+     -
+     - 2,182 router violations after the pass over the die, 0 after four repair passes (1.5 hours)
+     - 30,284 with the macros

@@ -14,7 +14,8 @@ The figures below are from run 23 (`runs/23-channel-leaf-buffers.rst`): the RTL 
 That run gave `SIGNOFF FAIL` with 24 checks passing: routing, drc and lvs found nothing and failed only on pending rows from run 17 that no longer applied, which are now removed, and slack, clocks and electrical stay open on the misses below.
 Earlier runs and the causes that each one found are in `runs/runs.rst`.
 The flow at the head is run 23's, with two changes to its ECO scripts: a cell whose threshold-voltage flavour alone changes keeps its wires, and a second, optional ECO round (`make eco2`, taken by the finish stage with `FINISH_FROM=eco2`) can follow the first.
-Run 24 (`runs/24-second-eco-round.rst`) ran that round on run 23 with clock nets split as well, and its route was stopped at 160 violations after 19 repair passes, so run 23 stays the design here; the round now splits no clock net by default.
+Run 24 (`runs/24-second-eco-round.rst`) ran that round on run 23 with clock nets split as well, and its route was stopped at 160 violations after 19 repair passes; the round now splits no clock net by default.
+Run 25 (`runs/25-second-eco-round-margins.rst`) ran it so and routed clean, but read setup -60.00 ps and a worst slew of 396.0 ps on the flow's extraction (run 23: -63.24 and 380.2), so it was not taken further and run 23 stays the design here.
 The picture is run 23's design after its ECO, with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels and 256 colours with ImageMagick): the factor store and the combining store stand at the north edge, the sample buffer at the south edge, and the crossing bus runs east to west over the macros on M6.
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV. Figures that rest on the macros' typical placeholder views are estimates.
 
@@ -70,7 +71,7 @@ Closed:
 - the sign-off configuration for the whole run and `make signoff`, with the project's own checks (four-state simulation, scan shift, SLVT share, IR margin, clock-tree drop, starting utilization), each seen to fail on its planted case.
 
 Open:
-- setup: -63.24 ps at SS on `u_qr_engine/u_rotator/multiplicand[51]` to `[56]` (and within -5 ps on `u_backsub` queue registers), which run 23's ECO plan had met on placement estimates; the launching register is clocked 117 ps after the capturing one, behind the rotator's input clock gate, and two long nets on the path cost 184 and 95 ps; run 24's plan, with a 15 ps margin, was not routed to the end;
+- setup: -63.24 ps at SS on `u_qr_engine/u_rotator/multiplicand[51]` to `[56]` (and within -5 ps on `u_backsub` queue registers), which run 23's ECO plan had met on placement estimates; the launching register is clocked 117 ps after the capturing one, behind the rotator's input clock gate, and two long nets on the path cost 184 and 95 ps; a second ECO round with a 15 ps margin (run 25) reached only -60.00 ps, since the 170 ps of one stage come from a 66.5 fF net that the plan estimates from placement and the router detours;
 - data slew: 14 pins over 320 ps at SS, worst 380.2 ps;
 - clocks: port skew of `clk` 68.1 ps against 50.9, and 31 clock pins over 60 ps of slew at TT, on clock nets that reach across a factor-store macro, which the tree stage's split of wide leaf nets does not look for; a second ECO round that split such nets (run 24) moved the crossing to the parent nets, over the crossing bus's tracks on M5 and M6, and its route stalled at 160 violations, so the remedy lies at placement or in the tree stage, where each gated group's registers sit on both sides of a macro;
 - the clock tree's own targets (latest register 738.7 ps against 600, spread 130.0 ps against 60, macros 4.1 to 133.8 ps ahead against 80 within 20); about half of the tree's cells are dummy loads and balancing buffers;
