@@ -91,7 +91,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check and the starting-utilization check (52% within 0.5 points, seen to refuse a planted outline at 50.5%), and `signoff run --early` on the placed database.
 CI's flow runs in `build/ci/` and places for wirelength alone (`flow/ci_global_place.tcl`), since its checks read no placement figure; the flow's own stages place for timing.
-`.ci/run` passed on a fresh clone of commit 8c5902f with an empty HOME in 705 s (about 12 minutes, beside a detailed route on 14 threads), within the aim of 20.
+`.ci/run` passed on a fresh clone of commit 92f7ef1 with an empty HOME in 507 s (under 9 minutes), within the aim of 20; the later commits change only the README.
 `make virus-faults` (about 11 minutes) is not part of CI.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
