@@ -30,7 +30,7 @@ $(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/stitch.tcl flow/constraints.tcl 
 	openroad -python -exit scripts/check_floorplan.py --odb $@ --flow flow --stitched > $(BUILD)/logs/stitch_check.txt 2>&1 \
 	  || (cat $(BUILD)/logs/stitch_check.txt; rm $@; exit 1)
 
-$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl flow/balance_tree.tcl flow/channels.tcl $(CORNER_KIT)
+$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl flow/balance_tree.tcl flow/split_clock_nets.tcl flow/channels.tcl $(CORNER_KIT)
 	$(call STAGE,cts,flow/cts.tcl)
 
 $(BUILD)/cts_repaired.odb: $(BUILD)/cts.odb flow/cts_repair.tcl flow/mend_hold.tcl $(CORNER_KIT)

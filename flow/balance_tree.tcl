@@ -94,6 +94,102 @@ proc spread_leaf_nets {min_um split_um} {
   global_connect
   return [list $moved $split]
 }
+# A leaf net whose registers stand on both sides of a macro reaches across it on the signal layers: in
+# run 23 one leaf buffer fed registers in the channels west and east of u_fstore1 through 175 um of
+# wire, which gave 191 ps of clock slew at TT and 68 ps of port skew. Such a net is parted at the gap
+# that holds the macro (clock_split_point in flow/split_clock_nets.tcl), again for each part until no
+# part has a macro between its registers. A leaf buffer's part on the far side gets a copy of the
+# buffer on the same input net, at that part's median; a clock gate's leaf net gets a BUFx12 for each
+# part, so that both parts keep one delay below the gate. Done at the tree stage, the global route
+# finds tracks for the parent net across the macro; run 24 did it as an ECO on the routed design, and
+# the route stalled over the macros. Returns the number of parts added
+proc split_leaf_nets_at_macros {} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend queue $net
+    }
+  }
+  set added 0
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set net [lindex $queue $next]
+    set driver {}
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      } elseif {![string match clkload* [$inst getName]]} {
+        incr others
+      }
+    }
+    # a net that also feeds clock cells is parted below them (split_register_nets runs first)
+    if {$driver eq {} || $others || [llength $sinks] < 2} continue
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    set best {}
+    foreach axis {0 1} {
+      set sorted [lsort -integer -index $axis $sinks]
+      lassign [clock_split_point $sorted $axis $macros] index blocked gap
+      if {$blocked && ($best eq {} || $gap > [lindex $best 2])} {
+        set best [list $sorted $index $gap]
+      }
+    }
+    if {$best eq {}} continue
+    lassign $best sorted index
+    set near [lrange $sorted 0 $index]
+    set far [lrange $sorted [expr {$index + 1}] end]
+    if {[string match BUF* $master]} {
+      # the part nearer the buffer keeps it
+      lassign [$driver getLocation] dx dy
+      lassign [leaf_median $near] nx ny
+      lassign [leaf_median $far] fx fy
+      if {abs($fx - $dx) + abs($fy - $dy) < abs($nx - $dx) + abs($ny - $dy)} {
+        lassign [list $far $near] near far
+      }
+      set input [[$driver findITerm A] getNet]
+      set parts [list $far]
+    } else {
+      set input $net
+      set parts [list $near $far]
+    }
+    foreach part $parts {
+      set copy [odb::dbInst_create $block $buffer "clkmacro_$added"]
+      set copy_net [odb::dbNet_create $block "clkmacro_net_$added"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $copy_net
+      foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation {*}[leaf_median $part]
+      $copy setPlacementStatus PLACED
+      lappend queue $copy_net
+      incr added
+    }
+    if {[string match BUF* $master]} {
+      lappend queue $net
+    }
+  }
+  global_connect
+  return $added
+}
+
 proc leaf_box {sinks} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]

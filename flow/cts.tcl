@@ -1,6 +1,7 @@
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/balance_tree.tcl
+source [file dirname [info script]]/split_clock_nets.tcl
 
 set out $::env(OUT)
 read_db $out/stitched.odb
@@ -293,6 +294,7 @@ write_db $out/tree.odb
 # 446 to 572 ps at SS. Each branch that arrives early gets a string of small buffers at its input, ahead of
 # its clock gate, or of its leaf buffer where no gate is above it
 puts "cts: [split_register_nets] nets split between registers and other clock cells"
+puts "cts: [split_leaf_nets_at_macros] leaf buffers added where a leaf net's registers stand on both sides of a macro"
 lassign [spread_leaf_nets 5.0 40.0] moved split
 puts "cts: $moved leaf buffers moved to their registers, $split leaf nets split"
 set_propagated_clock [all_clocks]

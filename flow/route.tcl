@@ -32,14 +32,20 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_routing "global route"
 
+  # The detailed route detours nets that the global route draws straight: setup fell from -11.23 ps at
+  # the global route to -50.47 ps routed in run 23 (run 21: -19.32 to -44.44 ps), and routed slews rose
+  # over the limit on 14 pins at SS, up to 380 ps against 320. Setup is therefore repaired here to
+  # setup_margin ps above the limit and slew to slew_margin percent below it
+  set setup_margin 30
+  set slew_margin 15
   # the hold cells in front of the macro pins may move further than the default 27 um, as after the tree
-  repair_design -max_utilization 75
+  repair_design -max_utilization 75 -slew_margin $slew_margin
   global_route -start_incremental
   detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -max_utilization 75 -repair_tns 0
+  repair_timing -setup -max_utilization 75 -repair_tns 0 -setup_margin $setup_margin
   global_route -start_incremental
   detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
@@ -59,8 +65,8 @@ if {$step eq "global"} {
   # u_cstore1's wd_in pins, from -34 ps before hold repair), so setup is repaired once more, by sizing
   # and new buffers only, since removing buffers would take the hold cells out again
   estimate_parasitics -global_routing
-  repair_design -max_utilization 75
-  repair_timing -setup -max_utilization 75 -repair_tns 0 -skip_buffer_removal
+  repair_design -max_utilization 75 -slew_margin $slew_margin
+  repair_timing -setup -max_utilization 75 -repair_tns 0 -skip_buffer_removal -setup_margin $setup_margin
   global_route -start_incremental
   detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
