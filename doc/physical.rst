@@ -574,6 +574,9 @@ The leaf nets therefore have to be short.
 The builder left some leaf buffers up to 30 um outside their registers' box, and some leaf nets spread over more than 50 um, so that in run 15 130 register clock pins of the extracted routed design exceeded 60 ps of slew at SS, at most 222 ps, on leaf nets with up to 81 um of M3.
 Once registers that share a net with other clock cells have their own buffer (below), each leaf buffer that stands more than 5 um outside its registers' box moves to their median, and each leaf net whose registers span more than 40 um (half-perimeter) is halved along its longer side, with a copy of its buffer on the same input net driving the far half from that half's median (``spread_leaf_nets`` in ``flow/balance_tree.tcl``).
 On run 15's stitched design this moved 96 buffers and split 132 nets; on a global route of the result 11 register clock pins exceeded 60 ps at SS, at most 92 ps, against 154 and 200 ps on a global route of run 15's own tree (probes, ``runs/15-flow-to-sign-off.rst``).
+Before that, a leaf net whose registers stand on both sides of a macro is parted at the gap that holds the macro, and again for each part until none has a macro between its registers (``split_leaf_nets_at_macros``): a leaf buffer's far part gets a copy of the buffer on the same input net, and a clock gate's leaf net gets a ``BUFx12_ASAP7_75t_L`` for each part, so that both parts keep one delay below the gate.
+The QR engine's gated groups stand in the channels on both sides of a factor-store column, and in run 23 a leaf net that reached across ``u_fstore1`` through 175 um of wire gave 191 ps of clock slew at TT and 68.1 ps of port skew; parting such nets on the routed design as an ECO (run 24) moved the crossing to the parent nets, and that route stalled over the macros on M5 and M6, so the parting stands in the tree stage, ahead of the global route.
+On run 22's placement it added 41 leaf buffers, and the clock nets that drive registers on both sides of a macro went from 53 to 6 at the stage's end (run 26).
 
 Clock cells are kept out of the macro channels and out of piles.
 The QR engine's clock gates are placed near the engine's middle, which is the channel between ``u_fstore1`` and ``u_fstore2``, and the builder puts the roots of the gated trees there too, since each upper level stands at the centroid of its sinks: in run 18 that 14 um channel held about 80 ``BUFx12`` roots and 35 gates in two clusters, and all 245 violations that the detailed route left (P9).
@@ -657,7 +660,8 @@ Routing
 
 Global routing is judged before the much longer detailed route starts.
 ``make groute`` (``flow/route.tcl``, ``groute.odb``) routes globally, repairs slew, capacitance and setup, then repairs hold, and after each repair legalizes and mends the route only where a net changed (incremental global route).
-``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-60 ps by default), because setup gains 20 to 45 ps from global route to extraction on this kit and the ECO stage takes the rest.
+Setup is repaired there to 30 ps above the limit, and slew to 15% below it, because the detailed route detours nets that the global route draws straight: from the global route to the extracted routed design setup fell from -19.32 to -44.44 ps in run 21 and from -11.23 to -50.47 ps in run 23, and run 23's routed design had 14 pins over the slew limit at SS, up to 380.2 ps against 320 (from run 26 on).
+``make route`` runs the detailed route only if the setup slack after global route is at least ``ROUTE_SETUP_FLOOR`` (-60 ps by default); the ECO stage takes the rest.
 The detailed route runs on 14 threads, pinned, and steps the router by hand (``detailed_route -single_step_dr``, then ``drt::step_dr``): two passes that cover the whole die and rip up every net in each window, as the first two of its stock schedule do, then at most ``ROUTE_REPAIR_PASSES`` (5 by default) repair passes, which open only the windows that hold a violation (``flow/route_steps.tcl``, shared with the ECO stage, below).
 The passes over the die use windows of 14 gcells where the stock schedule uses 7, to bring the router's memory down: a pass keeps the routing grids of a whole batch of windows until it writes the batch back, and each window's grid carries a margin around its box, so at 7 gcells run 17's route held up to 46.8 GB, and a probe at 14 gcells held 11.2 GB against 19.4 GB at 10% of the first pass (``runs/17-outline-at-52.rst``). No full route has yet run with the larger window.
 The repair passes here are bounded because the router forgets its violations when its process ends: the ECO stage passes over the whole die once more to find them, and its repair passes take what this stage left together with what the edits add.

@@ -1,0 +1,56 @@
+Leaf nets parted at the macros, and repair margins at the global route
+=====================================================================
+
+Run 26 is the first full run from an empty build folder on a new machine: ``make`` from synthesis on, with the flow of commit 884fe9a, 8 threads up to the global route and 14 for the detailed route, as the Makefile pins them.
+This machine's cores are slower than run 23's: synthesis took 226 s (run 15: 132 s) and the tree stage 986 s (run 23: 422 s).
+
+What changed
+------------
+
+Two changes, each to a cause that run 23's sign-off read (``runs/23-channel-leaf-buffers.rst``):
+
+- The tree stage parts every leaf net whose registers stand on both sides of a macro at the gap that holds the macro, before the leaf nets are spread and the branches balanced (``split_leaf_nets_at_macros`` in ``flow/balance_tree.tcl``; ``doc/physical.rst``, Clock tree).
+  Run 23's clock slew (191.4 ps at TT against 60) and port skew (68.1 ps against 50.9) lay on leaf nets that reached across a factor-store macro.
+  Run 24 parted such nets as an ECO on the routed design, and its route stalled over the macros; here the global and detailed routes see the parted tree from the start.
+- The global route repairs setup to 30 ps above the limit and slew to 15% below it (``flow/route.tcl``; ``doc/physical.rst``, Routing).
+  Run 23 lost 39 ps of setup from the global route to the extracted routed design (run 21: 25 ps), and its routed design had pins over the slew limit that the global route had not shown.
+
+Synthesis, scan, floorplan, grid and placement have the inputs of run 22, and global placement ended at setup -78.43 ps (TNS -1.518 ns) on its estimate, as run 22's did (-78.4 ps); after detailed placement and its repairs setup read -0.31 ps (TNS -0.43 ps), as in run 22.
+
+Up to the global route
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Run 26
+     - Run 23 (same placement)
+   * - clock tree
+     - 986 s
+     - 261 clock cells moved in the first pass, up to 91.5 um; 70 register nets split off clock cells; 41 leaf buffers added at macros; 115 leaf buffers moved and 136 leaf nets halved; balanced to 571.1 ps in eight rounds with 1,350 delay buffers; setup -214.41 ps and hold -109.76 ps before repair
+     - 261 moved, up to 91.5 um; no parting at macros; 1,309 delay buffers, balanced to 569.2 ps; -214.5 and -127.2 ps
+   * - repair after the tree
+     - 1,043 s
+     - hold -119.2 ps before repair on 4,458 endpoints; the log counts 96 hold buffer insertions (+1.7% of area), and the database then holds 4,862 ``HB4xp67`` hold cells and 18 mend buffers; setup -35.63 ps and hold -6.26 ps after
+     - -125.6 ps on 4,101 endpoints; 2,457 hold buffers in the record; -17.19 and -9.55 ps
+   * - global route with repair
+     - 1,515 s
+     - no overflow (24.09%); setup -67.33 ps before repair, -20.00 ps after the setup repair, and -16.09 ps (TNS -0.050 ns) at the end; hold -10.33 ps before its repair and +5.67 ps after; 4,913 hold cells
+     - no overflow (24.01%); -37.63 ps before repair and -11.23 ps after (TNS -0.035 ns); hold -62.9 and +2.09 ps
+
+The setup repair at the global route did not reach its 30 ps margin: it ended at -20.00 ps on the route's parasitics, and the last repair, after hold, at -16.09 ps.
+
+Probes of the tree (scripts outside the repository):
+
+- On ``cts.odb``, 6 clock nets that drive registers still have sinks on both sides of a macro (counting a macro whose width lies wholly between two of a net's sinks and whose height overlaps theirs, with the builder's dummy loads among the sinks), and 95 nets that drive only clock cells do.
+  The tree stage of commit 6404d11 (run 23's), run by the same ``make`` on run 26's stitched design in a folder of its own with one thread, left 53 and 91; its log repeats run 23's figures (407 cells moved before legalization, up to 66.6 um; 1,309 delay buffers; setup -214.51 ps and hold -127.15 ps before repair).
+- Of the 6, a probe that ran the stage's steps one by one on ``tree.odb`` found none left after the parting and 4 after ``spread_leaf_nets``: each was a half of a leaf net whose registers stood west of ``u_fstore0``, south of it and in the channel east of it, which the parting does not count as a crossing, since no macro lies wholly between two of its registers' x positions; halved at the median of y, the half without the southern registers has the macro between them. The fifth is a net whose dummy load the builder put east of ``u_fstore1``, with its registers west of it; the sixth drives one register just north of ``u_sbuf2`` from a buffer that stands, with its dummy load, west of ``u_sbuf1`` and within its height. A second parting after the spreading, and dummy loads kept beside their drivers, would take these; neither is in run 26's flow.
+- On ``groute.odb`` with the SPEF that the global route's hold repair wrote (before its last repair), 36 of 17,574 register clock pins have more than 60 ps of slew at SS, 13 more than 80 ps and 2 more than 100 ps, worst ``u_qr_engine/chain_factor[673]_reg`` at 101.7 ps. Sign-off judges clock slew at TT, where slews are lower.
+- On the same, the timer's setup skew of ``clk`` is 333.3 ps, from ``u_qr_engine/chain_factor[934]_reg`` (774.1 ps) to ``u_fstore1/u_macro`` (466.7 ps).
+
+Detailed route
+--------------
+
+The detailed route runs on 14 threads.
