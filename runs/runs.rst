@@ -238,3 +238,12 @@ Runs
      -
      - 2,182 router violations after the pass over the die, 0 after four repair passes (1.5 hours)
      - 30,284 with the macros
+   * - 26 leaf nets parted at macros, repair margins at the global route
+     - 884fe9a, from an empty build folder on a slower machine
+     - detailed route, stopped in its first repair pass
+     - -16.09 at global route
+     - -0.050 at global route
+     - +5.67 at global route
+     - 0
+     - 33,286 router violations after the first pass over the die and 8,109 after the second (2.6 hours on 14 threads); not routed to the end
+     - 30,335 with the macros, at global route

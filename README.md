@@ -13,9 +13,12 @@ It is not signed off.
 The figures below are from run 23 (`runs/23-channel-leaf-buffers.rst`): the RTL of commit 0cc80f9 with the TAP, BIST and APB mends, placed by the flow of commit e735be8 and taken from the clock-tree stage on by the flow of commit ca8bcc4, through the detailed route, one ECO round, the finish stage, the GDS and the views, and then through `make signoff RECORD=1` (the scripts and sign-off configuration of commit 79c0434; `runs/signoff.csv`).
 That run gave `SIGNOFF FAIL` with 24 checks passing: routing, drc and lvs found nothing and failed only on pending rows from run 17 that no longer applied, which are now removed, and slack, clocks and electrical stay open on the misses below.
 Earlier runs and the causes that each one found are in `runs/runs.rst`.
-The flow at the head is run 23's, with two changes to its ECO scripts: a cell whose threshold-voltage flavour alone changes keeps its wires, and a second, optional ECO round (`make eco2`, taken by the finish stage with `FINISH_FROM=eco2`) can follow the first.
+The flow at the head is run 26's: run 23's, with two changes to its ECO scripts (a cell whose threshold-voltage flavour alone changes keeps its wires, and a second, optional ECO round, `make eco2`, taken by the finish stage with `FINISH_FROM=eco2`, can follow the first) and two changes to the stages before the route (the tree stage parts each leaf net whose registers stand on both sides of a macro, and the global route repairs setup with 30 ps and slew with 15% of margin).
 Run 24 (`runs/24-second-eco-round.rst`) ran that round on run 23 with clock nets split as well, and its route was stopped at 160 violations after 19 repair passes; the round now splits no clock net by default.
-Run 25 (`runs/25-second-eco-round-margins.rst`) ran it so and routed clean, but read setup -60.00 ps and a worst slew of 396.0 ps on the flow's extraction (run 23: -63.24 and 380.2), so it was not taken further and run 23 stays the design here.
+Run 25 (`runs/25-second-eco-round-margins.rst`) ran it so and routed clean, but read setup -60.00 ps and a worst slew of 396.0 ps on the flow's extraction (run 23: -63.24 and 380.2), so it was not taken further.
+Run 26 (`runs/26-leaf-nets-parted-at-macros.rst`) ran the head's flow from an empty build folder on a slower machine (commit 884fe9a).
+Against run 23's stages rerun on the same placement, its tree left 6 clock nets with registers on both sides of a macro against 53, and at the global route its worst register clock slew at SS read 101.7 ps against 191.3 ps, with setup -16.09 ps against -11.23 ps and hold +5.67 ps against +2.09 ps.
+Its detailed route was stopped in its first repair pass, after 2.6 hours on 14 threads (33,286 and 8,109 violations after the two passes over the die, against run 23's 32,716 and 7,874), so run 26 has no routed result yet, and run 23 stays the design here.
 The picture is run 23's design after its ECO, with fill, drawn by the flow's finish stage without the supply straps (`reports/final.png`, reduced to 1,000 pixels and 256 colours with ImageMagick): the factor store and the combining store stand at the north edge, the sample buffer at the south edge, and the crossing bus runs east to west over the macros on M6.
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV. Figures that rest on the macros' typical placeholder views are estimates.
 
@@ -24,7 +27,7 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV. Figures that rest on
 | outline | 52% starting utilization, 1.6 : 1; die at most 57,500 um2 | 51.93%, aspect 1.600, die 57,316 um2 (sign-off's goal and `make check-utilization` pass) |
 | core clock | 983.04 MHz (1017.2 ps) | missed: setup -63.24 ps at SS in operation on 14 of 37,103 endpoints (TNS -0.313 ns), worst `u_qr_engine/act_r_select[8]_reg` to `u_qr_engine/u_rotator/multiplicand[55]_reg`, with 117 ps of clock skew against it; shift mode meets setup |
 | hold | 0 | met: +0.1 ps at FF, +4.8 ps at SS and +8.2 ps at TT, in both modes |
-| hold buffers | hundreds, not thousands | 2,457 after the tree and 107 at the global route (run 15: 7,686 and 347) |
+| hold buffers | hundreds, not thousands | missed: 4,320 hold cells after the tree and 4,423 at the global route, read off the databases of run 23's stages rerun on its placement (run 26's baseline); the repair's log counts 2,457 and 107 insertions, the figures that stood here before; run 26: 4,862 and 4,913 |
 | global-route overflow | 0 | 0; setup -11.23 ps and hold +2.09 ps after the global route's repair |
 | detailed route | no violation | 16 router violations after five repair passes (1.6 hours, 35.4 GB on 14 threads), 0 after the ECO's route; sign-off's routing check finds 0 opens, 0 shorts and 0 rule violations |
 | LVS and DRC | clean | clean: 0 shorts and 0 opens of 115,483 nets; the DRC deck's 258 rules on 124 of the 620 windows, nothing outside the classes that stock blocks break |
@@ -73,7 +76,7 @@ Closed:
 Open:
 - setup: -63.24 ps at SS on `u_qr_engine/u_rotator/multiplicand[51]` to `[56]` (and within -5 ps on `u_backsub` queue registers), which run 23's ECO plan had met on placement estimates; the launching register is clocked 117 ps after the capturing one, behind the rotator's input clock gate, and two long nets on the path cost 184 and 95 ps; a second ECO round with a 15 ps margin (run 25) reached only -60.00 ps, since the 170 ps of one stage come from a 66.5 fF net that the plan estimates from placement and the router detours;
 - data slew: 14 pins over 320 ps at SS, worst 380.2 ps;
-- clocks: port skew of `clk` 68.1 ps against 50.9, and 31 clock pins over 60 ps of slew at TT, on clock nets that reach across a factor-store macro, which the tree stage's split of wide leaf nets does not look for; a second ECO round that split such nets (run 24) moved the crossing to the parent nets, over the crossing bus's tracks on M5 and M6, and its route stalled at 160 violations, so the remedy lies at placement or in the tree stage, where each gated group's registers sit on both sides of a macro;
+- clocks: port skew of `clk` 68.1 ps against 50.9, and 31 clock pins over 60 ps of slew at TT, on clock nets that reach across a factor-store macro; a second ECO round that split such nets (run 24) moved the crossing to the parent nets, over the crossing bus's tracks on M5 and M6, and its route stalled at 160 violations; the tree stage now parts such leaf nets before the global route (run 26, not yet signed off), but 6 nets are left that its rule misses: 4 halves that the later spreading of wide leaf nets cuts from nets that reach round a macro's end, one net whose dummy load stands across a macro, and one that reaches over the corner of a sample-buffer macro;
 - the clock tree's own targets (latest register 738.7 ps against 600, spread 130.0 ps against 60, macros 4.1 to 133.8 ps ahead against 80 within 20); about half of the tree's cells are dummy loads and balancing buffers;
 - the tree stage's final legalization moves 22 clock gates into the macro channels after its passes have sent them out;
 - the router's memory: 35.4 GB for the detailed route and 49.0 GB at the peak of the ECO's route on 14 threads (47.8 GB in run 24's), above the machine's 47 GB, so swap was in use and no two routes can run side by side;
@@ -91,7 +94,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the unit benches, `signoff run signoff/itzehoe_mmse.toml --only lock,design,bench,coverage,mutants,faults`, the flow through global placement with the floorplan check and the starting-utilization check (52% within 0.5 points, seen to refuse a planted outline at 50.5%), and `signoff run --early` on the placed database.
 CI's flow runs in `build/ci/` and places for wirelength alone (`flow/ci_global_place.tcl`), since its checks read no placement figure; the flow's own stages place for timing.
-`.ci/run` passed on a fresh clone of commit 92f7ef1 with an empty HOME in 507 s (under 9 minutes), within the aim of 20; the later commits change only the README.
+`.ci/run` passed on a fresh clone of commit 64057a7 with an empty HOME in 1,294 s, beside a detailed route on 14 threads of the machine's 15 cores, which is over the aim of 20 minutes; alone, on the faster machine of run 23, it took 507 s at commit 92f7ef1. The later commits change only the README and the run records.
 `make virus-faults` (about 11 minutes) is not part of CI.
 
 `make place` runs the flow through detailed placement, `make report` writes the timing and area reports and the layout picture, and `make ir` the estimated IR run.
